@@ -637,9 +637,9 @@ lane and return the lane's masks and store data.
      - symmetric mode for the next N3 result
    * - ``loop_mask``
      - out
-     - 25
+     - 24
      - n+1
-     - bits 39 to 15 of the width mask of the accumulators
+     - bits 38 to 15 of the width mask of the accumulators
    * - ``pk_mask``
      - out
      - 40
@@ -668,9 +668,9 @@ lane and return the lane's masks and store data.
 
 A width mask ``m`` of a set of values has bit ``j`` set when the largest
 width is more than ``j+1``, so the width is one plus the number of set bits,
-and masks of several tiles combine by OR. ``loop_mask`` is bits 39 to 15 of
+and masks of several tiles combine by OR. ``loop_mask`` is bits 38 to 15 of
 the mask of the two accumulators (real and imaginary) as they stand during the
-cycle. ``pk_mask`` is the full 40-bit mask of the two values to be packed,
+cycle. Bit 39 would need a width of 41 bits, so it is never set and not sent. ``pk_mask`` is the full 40-bit mask of the two values to be packed,
 with each value's carry (see Packing) counted in its width.
 
 Inputs marked D are registered by the tile at the end of the operation's D

@@ -244,7 +244,8 @@ cycles. It runs in every unstalled cycle, whatever is issued.
      - rescale shift of both accumulators and alignment of the operand, then
        the add
 
-``loop_mask`` carries only bits 39 to 15 of the mask. The threshold is never
+``loop_mask`` carries only bits 38 to 15 of the mask (bit 39 is never set in a
+40-bit accumulator). The threshold is never
 below 16, so widths of 16 and less never cause a shift.
 
 Need and compensation
@@ -689,8 +690,8 @@ wires then run once along M6 over the row, about 150 ps for 360 um at SS,
 which still fits the port budgets.
 
 The masks returning to the reduction are the largest bundle in the spine.
-Each tile sends 67 wires (``loop_mask``, ``pk_mask``, ``pk_nz`` and
-``pk_sat``), so eight raw masks would put 536 wires across the spine next to
+Each tile sends 66 wires (``loop_mask``, ``pk_mask``, ``pk_nz`` and
+``pk_sat``), so eight raw masks would put 528 wires across the spine next to
 the centre, against about 580 M4 and M6 tracks in its height. Because the
 reduction is an OR, its gates can stand along the spine, each combining a
 pair's masks with the partial result from the pairs further out, and a cut

@@ -14,7 +14,7 @@ module vpu_accum (
   input  logic [39:0] operand,
   input  logic        operand_round,
   output logic [39:0] value,
-  output logic [24:0] width_mask
+  output logic [23:0] width_mask
 );
 
   // rescale
@@ -80,7 +80,7 @@ module vpu_accum (
     end
   end
 
-  // width mask, bits 39 to 15
+  // width mask, bits 38 to 15
   // Bit j is set when some bit from j to 38 differs from the sign. The spine
   // needs the mask after a long wire in the same cycle, so the suffix OR is a
   // log-depth prefix network, and its levels are kept through synthesis.
@@ -96,6 +96,6 @@ module vpu_accum (
     assign differs[level+1] = differs[level] | {SPAN'(0), differs[level][39:SPAN]};
   end
 
-  assign width_mask = differs[6][39:15];
+  assign width_mask = differs[6][38:15];
 
 endmodule

@@ -30,7 +30,7 @@ module vpu_exp
   input  logic        m2_restart,
   input  logic [8:0]  m2_px,
   input  logic        m2_zero,
-  input  logic [24:0] loop_mask,
+  input  logic [23:0] loop_mask,
   output logic [5:0]  acc_shift,
   output logic [5:0]  opd_shift,
   output logic        acc_keep,
@@ -157,7 +157,7 @@ module vpu_exp
   logic [24:0] comp_mask;
   logic [4:0]  comp;
 
-  assign comp_mask = loop_mask >> need_offset_q;
+  assign comp_mask = {1'b0, loop_mask} >> need_offset_q;
   assign comp = 5'(thermometer_count({15'd0, comp_mask}));
 
   // Bit k of lag_window is bit k - 1 + gap + offset of the mask, so bit 0
@@ -166,7 +166,7 @@ module vpu_exp
   logic [65:0] lag_source;
   logic [40:0] lag_window;
 
-  assign lag_source = {loop_mask, 41'd0};
+  assign lag_source = {1'b0, loop_mask, 41'd0};
   assign lag_window = 41'(lag_source >> lag_base_q);
 
   // Gap terms, from registers only. A negative gap adds its size to the

@@ -9,25 +9,25 @@ module vpu_lsr
   input  logic                scan_en,
   input  logic                n1_pack,
 
-  input  logic [LANES*25-1:0] loop_mask_lanes,
+  input  logic [LANES*24-1:0] loop_mask_lanes,
   input  logic [LANES*40-1:0] pk_mask_lanes,
   input  logic [LANES-1:0]    pk_nz_lanes,
   input  logic [LANES-1:0]    pk_sat_lanes,
 
-  output logic [24:0]         loop_mask,
+  output logic [23:0]         loop_mask,
   output logic [39:0]         pk_mask,
   output logic                pk_nz,
   output logic                pk_sat_any
 );
 
-  logic [24:0] loop_mask_any;
+  logic [23:0] loop_mask_any;
   logic [39:0] pk_mask_any;
 
   always_comb begin
-    loop_mask_any = 25'd0;
+    loop_mask_any = 24'd0;
     pk_mask_any = 40'd0;
     for (int lane = 0; lane < LANES; lane++) begin
-      loop_mask_any = loop_mask_any | loop_mask_lanes[lane*25 +: 25];
+      loop_mask_any = loop_mask_any | loop_mask_lanes[lane*24 +: 24];
       pk_mask_any = pk_mask_any | pk_mask_lanes[lane*40 +: 40];
     end
   end
@@ -48,7 +48,7 @@ module vpu_lsr
 
   always_ff @(posedge loop_clk) begin
     if (reset_q) begin
-      loop_mask <= 25'd0;
+      loop_mask <= 24'd0;
     end else begin
       loop_mask <= loop_mask_any;
     end

@@ -39,7 +39,7 @@ module vpu_spine
   output logic                pk_ovf,
   output logic                pk_sym,
 
-  input  logic [LANES*25-1:0] loop_mask_lanes,
+  input  logic [LANES*24-1:0] loop_mask_lanes,
   input  logic [LANES*40-1:0] pk_mask_lanes,
   input  logic [LANES-1:0]    pk_nz_lanes,
   input  logic [LANES*32-1:0] st_mant_lanes,
@@ -73,7 +73,7 @@ module vpu_spine
   logic [11:0] loop_exp;
   logic        loop_empty;
   logic [5:0]  threshold_next;
-  logic [24:0] loop_mask;
+  logic [23:0] loop_mask;
   logic [39:0] pk_mask;
   logic        pk_nz;
   logic        pk_sat_any;

@@ -34,7 +34,7 @@ module vpu_tile (
   input  logic [6:0]  pk_shift,
   input  logic        pk_ovf,
   input  logic        pk_sym,
-  output logic [24:0] loop_mask,
+  output logic [23:0] loop_mask,
   output logic [39:0] pk_mask,
   output logic        pk_nz,
   output logic [31:0] st_mant,
@@ -334,8 +334,8 @@ module vpu_tile (
   // A: accumulators
   logic [39:0] acc_re;
   logic [39:0] acc_im;
-  logic [24:0] acc_re_mask;
-  logic [24:0] acc_im_mask;
+  logic [23:0] acc_re_mask;
+  logic [23:0] acc_im_mask;
 
   vpu_accum u_acc_re (
     .clk          (clk),

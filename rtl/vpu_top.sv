@@ -40,7 +40,7 @@ module vpu_top
   logic [6:0]          pk_shift;
   logic                pk_ovf;
   logic                pk_sym;
-  logic [LANES*25-1:0] loop_mask_lanes;
+  logic [LANES*24-1:0] loop_mask_lanes;
   logic [LANES*40-1:0] pk_mask_lanes;
   logic [LANES-1:0]    pk_nz_lanes;
   logic [LANES*32-1:0] st_mant_lanes;
@@ -119,7 +119,7 @@ module vpu_top
       .pk_shift    (pk_shift),
       .pk_ovf      (pk_ovf),
       .pk_sym      (pk_sym),
-      .loop_mask   (loop_mask_lanes[lane*25 +: 25]),
+      .loop_mask   (loop_mask_lanes[lane*24 +: 24]),
       .pk_mask     (pk_mask_lanes[lane*40 +: 40]),
       .pk_nz       (pk_nz_lanes[lane]),
       .st_mant     (st_mant_lanes[lane*32 +: 32]),
