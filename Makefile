@@ -96,7 +96,7 @@ $(tile)/floorplan.done: $(tile)/floorplan.sum
 	cp $< $@
 floorplan-tile: $(tile)/floorplan.done
 
-$(tile)/place.sum: $(tile_flow) flow/place_repair.tcl flow/connect_supplies.tcl flow/vpu_tile/paths.tcl \
+$(tile)/place.sum: $(tile_flow) flow/place_repair.tcl flow/connect_supplies.tcl flow/scan_stitch.tcl flow/vpu_tile/paths.tcl \
 		$(place_reports) $(TILE_SDC) FORCE | $(tile)/floorplan.done
 	$(call checksum,$(dont_use),$(tile)/floorplan.done)
 $(tile)/place.done: $(tile)/place.sum
@@ -148,8 +148,9 @@ $(top)/floorplan.done: $(top)/floorplan.sum
 	cp $< $@
 floorplan-top: $(top)/floorplan.done
 
-$(top)/place.sum: $(top_flow) flow/place_repair.tcl flow/connect_supplies.tcl flow/vpu_top/port_column.tcl \
-		flow/vpu_top/paths.tcl $(place_reports) $(TOP_SDC) FORCE | $(top)/floorplan.done
+$(top)/place.sum: $(top_flow) flow/place_repair.tcl flow/connect_supplies.tcl flow/vpu_top/place_post.tcl \
+		flow/vpu_top/port_column.tcl flow/scan_stitch.tcl flow/vpu_top/paths.tcl $(place_reports) $(TOP_SDC) FORCE \
+		| $(top)/floorplan.done
 	$(call checksum,$(dont_use),$(top)/floorplan.done)
 $(top)/place.done: $(top)/place.sum
 	$(call place_stages,vpu_top,$(TOP_SDC),$(top_results))

@@ -20,7 +20,7 @@ BACKEND_CORES ?= 6
 backend_settings = SKIP_CTS_REPAIR_TIMING=1 \
 	PRE_CTS_TCL=$(CURDIR)/flow/cts_pre.tcl POST_CTS_TCL=$(CURDIR)/flow/cts_post.tcl \
 	HOLD_SLACK_MARGIN=10 SKIP_INCREMENTAL_REPAIR=1
-backend_cts_flow := flow/cts_pre.tcl flow/cts_post.tcl
+backend_cts_flow := flow/cts_pre.tcl flow/cts_post.tcl flow/direct_gates.tcl
 
 # A trial may stop the detailed router early (ROUTE_END_ITERATION=5); its
 # markers then stand in 5_route_drc.rpt.

@@ -228,25 +228,69 @@ if {$plain > 0} {
 } else {
   pass "$scan scan flops, none without scan"
 }
-set stitched 0
+# Each chain is traced from its scan_in port: through port buffers, from a
+# flop's QN to the one scan input on that net, and at the top through a
+# tile from its scan_in pin to the scan_out pin of the same index, until a
+# buffer or net reaches the chain's scan_out port.
+proc scan_out_behind {net} {
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      return [$bterm getName]
+    }
+  }
+  return ""
+}
+set traced 0
+set chain_lengths {}
 for {set chain 0} {$chain < $chains_wanted} {incr chain} {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    miss "scan_in\[$chain\] drives nothing"
     continue
   }
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      incr stitched
+  set net [$bterm getNet]
+  set flops 0
+  set end ""
+  for {set step 0} {$step < 100000 && $end eq ""} {incr step} {
+    set end [scan_out_behind $net]
+    if {$end ne ""} {
       break
     }
+    set next {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI"} {
+        lappend next [list flop [[$inst findITerm QN] getNet]]
+      } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[([0-9]+)\]$} $pin -> index]} {
+        lappend next [list tile [[$inst findITerm "scan_out\[$index\]"] getNet]]
+      } elseif {[string match BUF* [[$inst getMaster] getName]] && $pin eq "A"} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL" && ([scan_out_behind $out] ne "" || $step == 0)} {
+          lappend next [list buffer $out]
+        }
+      }
+    }
+    if {[llength $next] != 1} {
+      break
+    }
+    lassign [lindex $next 0] kind net
+    if {$net eq "NULL"} {
+      break
+    }
+    if {$kind eq "flop"} {
+      incr flops
+    }
   }
+  if {$end ne "scan_out\[$chain\]"} {
+    miss "chain $chain from scan_in\[$chain\] breaks after $flops flops"
+    continue
+  }
+  incr traced
+  lappend chain_lengths $flops
 }
-if {$stitched == 0} {
-  puts "note  scan chains not stitched"
-} elseif {$stitched != $chains_wanted} {
-  miss "$stitched scan chains stitched, not $chains_wanted"
-} else {
-  pass "$stitched scan chains stitched"
+if {$traced == $chains_wanted} {
+  pass "$traced scan chains traced from scan_in to scan_out, [tcl::mathfunc::min {*}$chain_lengths] to [tcl::mathfunc::max {*}$chain_lengths] flops of this level each"
 }
 
 if {[llength $misses] > 0} {

@@ -1,5 +1,10 @@
 # Port budgets against the built tree, then setup and hold repair
 
+# gates that drive their registers directly
+if {[info exists ::env(DIRECT_CLOCK_GATES)]} {
+  source [file join [file dirname [info script]] direct_gates.tcl]
+}
+
 # The SDC's port delays count from the mean clock arrival at the registers,
 # which it measures only once the tree exists. SDC_FILE is unset in this
 # stage, so the path comes in BACKEND_SDC.
@@ -35,5 +40,5 @@ proc cts_figures {} {
   report_checks -path_delay min -group_path_count 3 -format end
 }
 if {[catch cts_figures message]} {
-  utl::warn FLW 950 "CTS figures: $message"
+  utl::warn FLW 955 "CTS figures: $message"
 }

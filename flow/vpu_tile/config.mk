@@ -11,12 +11,12 @@ export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 export SDC_FILE ?= $(abspath $(flow_dir)/../constraints/vpu_tile_func.sdc)
 
 # floorplan
-# The core holds the scan netlist's cell area (2,214 um2 at VRF_ENTRIES 24)
-# x 1.15 at 62%, about 1:2, rounded to sites and rows. The die adds the
-# ring on three sides and, on the south side, a strip for the pins clear of
-# the M5 straps.
-export DIE_AREA = 0 0 46.224 92.34
-export CORE_AREA = 0.432 1.08 45.792 91.80
+# The core holds the first routed tile's cell area (2,280 um2, taps and
+# hold buffers included) at 62%: 45.36 um wide, as before, and 300 rows
+# high. The die adds the ring on three sides and, on the south side, a
+# strip for the pins clear of the M5 straps.
+export DIE_AREA = 0 0 46.224 82.62
+export CORE_AREA = 0.432 1.08 45.792 82.08
 export REMOVE_ABC_BUFFERS = 1
 export FOOTPRINT_TCL = $(block_dir)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(flow_dir)/scan_swap.tcl
@@ -25,8 +25,17 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 
 # placement
-export POST_GLOBAL_PLACE_TCL = $(flow_dir)/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(flow_dir)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(flow_dir)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(flow_dir)/place_repair.tcl
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.66
 export SKIP_REPORT_METRICS = 1
+
+# clock tree
+# The register file's entry gates take stall in their enables. They drive
+# their 32 registers themselves, behind three buffers that stand in for
+# the branch's two levels (flow/direct_gates.tcl).
+export DIRECT_CLOCK_GATES = u_vrf.g_entry*.u_entry_gate/u_icg
+export DIRECT_CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
+export DIRECT_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
+export DIRECT_CLOCK_GATE_DELAY = 3
