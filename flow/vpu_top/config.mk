@@ -11,18 +11,19 @@ export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 export SDC_FILE ?= $(abspath $(flow_dir)/../constraints/vpu_top_func.sdc)
 export SYNTH_BLACKBOXES = vpu_tile
 
-# lane tile views, written by make abstract-tile
-tile_views := $(abspath $(flow_dir)/../build/flow/vpu_tile/results/asap7/vpu_tile/base)
-export ADDITIONAL_LEFS = $(tile_views)/vpu_tile.lef
-export ADDITIONAL_SLOW_LIBS = $(tile_views)/vpu_tile_slow.lib
-export ADDITIONAL_FAST_LIBS = $(tile_views)/vpu_tile_fast.lib
+# lane tile views, written by make abstract-tile; the routed tile's views
+# replace them by setting TILE_VIEWS alone
+export TILE_VIEWS ?= $(abspath $(flow_dir)/../build/flow/vpu_tile/results/asap7/vpu_tile/base)
+export ADDITIONAL_LEFS = $(TILE_VIEWS)/vpu_tile.lef
+export ADDITIONAL_SLOW_LIBS = $(TILE_VIEWS)/vpu_tile_slow.lib
+export ADDITIONAL_FAST_LIBS = $(TILE_VIEWS)/vpu_tile_fast.lib
 
 # floorplan
 # West to east: pin margin, port column (5.022 um), a 4.32 um channel,
 # eight tiles (46.224 um) with 2.16 um channels, then the tiles' 1.08 um
-# halo. South to north: lower row (92.34 um), spine (21.6 um), upper row.
-export DIE_AREA = 0 0 396.198 207.36
-export CORE_AREA = 0.432 0.54 395.766 206.82
+# halo. South to north: lower row (82.62 um), spine (21.6 um), upper row.
+export DIE_AREA = 0 0 396.198 187.92
+export CORE_AREA = 0.432 0.54 395.766 187.38
 export REMOVE_ABC_BUFFERS = 1
 export FOOTPRINT_TCL = $(block_dir)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(flow_dir)/scan_swap.tcl
@@ -37,7 +38,7 @@ export MAX_ROUTING_LAYER = M7
 # With the port column fenced, routability-driven global placement diverged
 # (overflow back up to 0.95 after the fence had converged).
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(block_dir)/port_column.tcl
+export POST_GLOBAL_PLACE_TCL = $(block_dir)/place_post.tcl
 export POST_RESIZE_TCL = $(flow_dir)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(flow_dir)/place_repair.tcl
 export PLACE_DENSITY = 0.60

@@ -1,0 +1,4 @@
+# Port column, then scan chains, after global placement
+set script_dir [file dirname [file normalize [info script]]]
+source [file join $script_dir port_column.tcl]
+source [file join $script_dir .. scan_stitch.tcl]
