@@ -211,3 +211,5 @@ cell-counts: $(tile)/synth.done $(top)/synth.done $(foreach v,$(VRF_VALUES),$(wo
 include tb/bench.mk
 include checks/checks.mk
 include flow/backend.mk
+include flow/views.mk
+include flow/signoff.mk

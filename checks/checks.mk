@@ -1,29 +1,29 @@
 # The project's own checks beside sign-off
 
 CHECKS_THREADS ?= 3
-checks_tile := build/flow/vpu_tile/results/asap7/vpu_tile/base
-checks_top := build/flow/vpu_top/results/asap7/vpu_top/base
 
-# final views of both levels, by default those of the routed databases
-CHECKS_TILE_NETLIST ?= $(checks_tile)/6_final.v
-CHECKS_TOP_NETLIST ?= $(checks_top)/6_final.v
-CHECKS_TILE_SPEF ?= $(checks_tile)/6_final.spef
-CHECKS_TOP_SPEF ?= $(checks_top)/6_final.spef
-CHECKS_TILE_ODB ?= $(checks_tile)/6_final.odb
+# Final views of both levels (flow/views.mk), and the tile's routed database
+CHECKS_TILE_NETLIST ?= $(VIEWS_HOME)/vpu_tile/vpu_tile.v
+CHECKS_TOP_NETLIST ?= $(VIEWS_HOME)/vpu_top/vpu_top.v
+CHECKS_TILE_SPEF ?= $(VIEWS_HOME)/vpu_tile/vpu_tile.spef
+CHECKS_TOP_SPEF ?= $(VIEWS_HOME)/vpu_top/vpu_top.spef
+CHECKS_TILE_ODB ?= $(VIEWS_TILE_RESULTS)/$(VIEWS_STAGE).odb
 
-# NETLIST adds a four-state run of netlists (the top's and the tile's) to the
-# RTL's. VT_REPORT_ONLY=1 prints the Vt shares without holding them, for use
-# before the leakage-recovery ECO. NO_SPEF=1 times placed netlists without
-# parasitics and with ideal clocks.
+# NETLIST=1 adds a four-state run of the routed netlists (the top's and the
+# tile's) to the RTL's. VT_REPORT_ONLY=1 prints the Vt shares without holding
+# them, for use before the leakage-recovery ECO. NO_SPEF=1 times placed
+# netlists without parasitics and with ideal clocks.
 NETLIST ?=
 VT_REPORT_ONLY ?=
 NO_SPEF ?=
 
-.PHONY: checks four-state scan-shift utilization vt-shares flat-timing
+own_checks := four-state scan-shift utilization vt-shares flat-timing
+
+.PHONY: checks $(own_checks)
 
 four-state:
 	checks/four_state
-	$(if $(NETLIST),checks/four_state $(NETLIST))
+	$(if $(NETLIST),checks/four_state $(CHECKS_TOP_NETLIST) $(CHECKS_TILE_NETLIST))
 
 scan-shift:
 	checks/scan_shift tile $(CHECKS_TILE_NETLIST)
@@ -57,7 +57,7 @@ flat-timing:
 checks:
 	@mkdir -p build/checks
 	@passed=0; failed=0; \
-	for check in four-state scan-shift utilization vt-shares flat-timing; do \
+	for check in $(own_checks); do \
 		log=build/checks/$$check.log; \
 		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check > $$log 2>&1; then \
 			verdict=passed; passed=$$((passed + 1)); \

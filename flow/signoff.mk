@@ -1,0 +1,168 @@
+# make signoff: every level to GDS, signoff on each, and the own checks
+
+SIGNOFF_CPUS ?= 0-7
+SIGNOFF_JOBS ?= 8
+SIGNOFF_TILE_CONFIG ?= signoff/vpu_tile.toml
+SIGNOFF_TOP_CONFIG ?= signoff/vpu_top.toml
+SIGNOFF_ONLY ?=
+
+# ECO stages, as make targets that run on a level's routed database ahead of
+# its views. The views then read VIEWS_TILE_RESULTS and VIEWS_TOP_RESULTS.
+TILE_ECO_TARGETS ?=
+TOP_ECO_TARGETS ?=
+
+signoff_dir := build/signoff
+signoff_status := $(signoff_dir)/status
+signoff_tile_stages = synth-tile floorplan-tile place-tile abstract-tile cts-tile route-tile final-tile \
+	$(TILE_ECO_TARGETS) views-tile
+signoff_top_stages = synth-top floorplan-top place-top cts-top route-top final-top \
+	$(TOP_ECO_TARGETS) views-top
+signoff_rows = vpu_tile-flow vpu_tile-signoff vpu_top-flow vpu_top-signoff $(own_checks)
+
+# Parts call make through this name, so that make -n signoff lists them
+# without running their stages.
+signoff_make = $(MAKE) --no-print-directory
+
+# $(call signoff_flow,LEVEL,STAGES) runs a level's stages in order up to the
+# first that fails
+define signoff_flow
+	@mkdir -p $(signoff_status); \
+	log=$(signoff_dir)/$(1)_flow.log; \
+	: > $$log; \
+	start=$$(date +%s); \
+	result=PASS; \
+	for stage in $(2); do \
+		echo "=== make $$stage" >> $$log; \
+		if ! $(signoff_make) $$stage >> $$log 2>&1; then \
+			result=FAIL; \
+			break; \
+		fi; \
+	done; \
+	minutes=$$(( ($$(date +%s) - start) / 60 )); \
+	if [ $$result = PASS ]; then \
+		detail="$(firstword $(2)) to $(lastword $(2)) in $$minutes min"; \
+	else \
+		detail="stopped in $$stage after $$minutes min, see $$log"; \
+	fi; \
+	printf '%s\n%s\n' $$result "$$detail" > $(signoff_status)/$(1)-flow
+endef
+
+# The last line of a signoff run, shortened to its verdict and the first
+# few failed and open checks
+signoff_counts = awk '{ \
+	word = $$2; sub(/:$$/, "", word); sub(/^[^:]*: /, ""); count = split($$0, parts, "; "); text = ""; passed = ""; \
+	for (i = 1; i <= count; i++) { \
+		if (parts[i] ~ /^(failed|open): /) { \
+			split(parts[i], pair, ": "); total = split(pair[2], names, ", "); list = names[1]; \
+			for (j = 2; j <= total && j <= 4; j++) list = list ", " names[j]; \
+			if (total > 4) list = list ", +" (total - 4); \
+			text = text pair[1] " " total " (" list "); "; \
+		} else if (parts[i] ~ / passed$$/) { \
+			passed = parts[i]; \
+		} \
+	} \
+	print word ": " (text passed == "" ? $$0 : text passed); }'
+
+# $(call signoff_run,LEVEL,CONFIG) runs signoff on a level. Its OPEN is
+# pending here. SIGNOFF_ONLY passes --only, for a quick look while working,
+# and such a run can't pass.
+define signoff_run
+	@mkdir -p $(signoff_status); \
+	log=$(signoff_dir)/$(1)_signoff.log; \
+	taskset -c $(SIGNOFF_CPUS) signoff run $(2) -j $(SIGNOFF_JOBS) --out $(signoff_dir)/$(1) \
+		$(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) > $$log 2>&1; \
+	verdict=$$(grep '^SIGNOFF ' $$log | tail -n 1); \
+	case "$$verdict" in \
+		"SIGNOFF PASS"*) result=PASS ;; \
+		"SIGNOFF OPEN"*) result=pending ;; \
+		*) result=FAIL ;; \
+	esac; \
+	if [ -z "$$verdict" ]; then \
+		detail="no verdict, see $$log"; \
+	else \
+		detail=$$(echo "$$verdict" | $(signoff_counts)); \
+	fi; \
+	printf '%s\n%s\n' $$result "$$detail" > $(signoff_status)/$(1)-signoff
+endef
+
+.PHONY: signoff signoff-tile-flow signoff-tile-run signoff-top-flow signoff-top-run signoff-checks signoff-summary
+
+# Every part runs, whatever the earlier ones gave.
+signoff:
+	@rm -rf $(signoff_status)
+	-@$(MAKE) --no-print-directory signoff-tile-flow
+	-@$(MAKE) --no-print-directory signoff-tile-run
+	-@$(MAKE) --no-print-directory signoff-top-flow
+	-@$(MAKE) --no-print-directory signoff-top-run
+	-@$(MAKE) --no-print-directory signoff-checks
+	@$(MAKE) --no-print-directory signoff-summary
+
+signoff-tile-flow:
+	$(call signoff_flow,vpu_tile,$(signoff_tile_stages))
+
+signoff-tile-run:
+	$(call signoff_run,vpu_tile,$(SIGNOFF_TILE_CONFIG))
+
+signoff-top-flow:
+	$(call signoff_flow,vpu_top,$(signoff_top_stages))
+
+signoff-top-run:
+	$(call signoff_run,vpu_top,$(SIGNOFF_TOP_CONFIG))
+
+# The project's own checks, on the routed netlists too. A failing check that
+# signoff/pending lists is pending.
+signoff-checks:
+	@mkdir -p $(signoff_dir)/checks $(signoff_status); \
+	for check in $(own_checks); do \
+		log=$(signoff_dir)/checks/$$check.log; \
+		if taskset -c $(SIGNOFF_CPUS) $(signoff_make) $$check NETLIST=1 > $$log 2>&1; then \
+			result=PASS; \
+		else \
+			result=FAIL; \
+		fi; \
+		listed=$$(awk -v key=$$check '$$1 == key' signoff/pending); \
+		detail=$$(grep -v '^make' $$log | tail -n 1); \
+		if [ $$result = FAIL ] && [ -n "$$listed" ]; then \
+			result=pending; \
+		elif [ -n "$$listed" ]; then \
+			detail="$$detail (still listed in signoff/pending)"; \
+		fi; \
+		printf '%s\n%s\n' $$result "$$detail" > $(signoff_status)/$$check; \
+	done
+
+# One row a part, in build/signoff/summary.txt. A part without a status did
+# not run, which is a failure. As with signoff's OPEN, misses that are all on
+# the pending list leave the exit status at 0.
+signoff-summary:
+	@mkdir -p $(signoff_dir); \
+	summary=$(signoff_dir)/summary.txt; \
+	passed=0; pending=0; failed=0; \
+	{ \
+		echo "make signoff, $$(date -u '+%Y-%m-%d %H:%M UTC') (flow/signoff.mk)"; \
+		echo; \
+		printf '%-18s %-8s %s\n' Part Result Detail; \
+		for row in $(signoff_rows); do \
+			result=FAIL; \
+			detail="did not run"; \
+			if [ -s $(signoff_status)/$$row ]; then \
+				{ read -r result; read -r detail; } < $(signoff_status)/$$row; \
+			fi; \
+			case $$result in \
+				PASS) passed=$$((passed + 1)) ;; \
+				pending) pending=$$((pending + 1)) ;; \
+				*) result=FAIL; failed=$$((failed + 1)) ;; \
+			esac; \
+			printf '%-18s %-8s %s\n' "$$(echo $$row | sed 's/^\(vpu_[a-z]*\)-/\1 /')" $$result "$$detail"; \
+		done; \
+		if [ $$failed -gt 0 ]; then \
+			verdict="FAIL, not signed off"; \
+		elif [ $$pending -gt 0 ]; then \
+			verdict="OPEN, not signed off"; \
+		else \
+			verdict="PASS"; \
+		fi; \
+		echo; \
+		echo "$$verdict: $$passed passed, $$pending pending, $$failed failed"; \
+	} > $$summary; \
+	cat $$summary; \
+	[ $$failed -eq 0 ]
