@@ -1270,6 +1270,19 @@ def hazards():
     p.bubble(5)
     p.issue(accrd(vd=0, restart=True))
     p.observe([0, 11])
+
+    # a load after a packed result on every register, stored before any later result
+    # The result packs to (16384, 0) and zeros, and the load differs from it in
+    # every lane, so a result written again after the load shows at the store.
+    wide = vec(0, [(-32768, 0)] + [(5 * k, -3 * k) for k in range(1, LANES)])
+    for register in range(ENTRIES):
+        p.load(register, wide)
+        p.issue(cmul(va=register, vb=register, vd=register))
+        p.bubble(7)
+        p.load(register, vec(register - 12, [(100 + register, -60)] + [(k - 8, 3 - k) for k in range(1, LANES)]))
+        p.bubble(1)
+        p.store(register)
+    p.drain()
     return p
 
 

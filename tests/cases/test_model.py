@@ -227,6 +227,20 @@ class Timing(unittest.TestCase):
         self.assertEqual(seen[15].st_valid, 1)
         self.assertEqual(seen[15].st_data, third)
 
+    def test_load_after_result(self):
+        model = VpuModel(entries=16)
+        first = Vector(0, [(-32768, 0)] * 16).word()
+        loaded = Vector(5, [(100, -60)] * 16).word()
+        cycles = [Inputs(rst_n=0), Inputs(rst_n=0),
+                  Inputs(op_valid=1, op_data=word(0, ld_en=1, vl=4), ld_valid=1, ld_data=first),
+                  Inputs(op_valid=1, op_data=word(1, vd=4, va=4, vb=4))] + [Inputs()] * 7 + [
+                  Inputs(op_valid=1, op_data=word(0, ld_en=1, vl=4), ld_valid=1, ld_data=loaded),
+                  Inputs(),
+                  Inputs(op_valid=1, op_data=word(0, st_en=1, vs=4))] + [Inputs()] * 5
+        seen = self.run_cycles(model, cycles)
+        self.assertEqual(seen[17].st_valid, 1)
+        self.assertEqual(seen[17].st_data, loaded)
+
     def test_stalled_reset_loses_mantissas(self):
         model = VpuModel(entries=16)
         old = Vector(3, [(1, 2)] * 16)
