@@ -593,13 +593,35 @@ Scan and clock gating
 ---------------------
 
 Scan is full, and ASAP7 scan flip-flops have no asynchronous reset, so the
-RTL uses none. The tile has four chains (``scan_in[3:0]``, ``scan_out[3:0]``)
-of about 525 flip-flops each (about 2,100 in all, an estimate). The top has
-32 chains. Each is made of two tile chains, normally those of one tile pair
-so that the hop between them is a short wire across the spine, and a share
-of the spine's and the column's registers. The column's 1,060 port registers
-alone add about 33 to each chain. The scan ports stand in the RTL with
-their outputs tied low, and the flow stitches the chains by location.
+RTL uses none. The scan ports stand in the RTL with their outputs tied low.
+The flow swaps every flip-flop for its scan twin after the floorplan and
+stitches the chains by location after global placement
+(``flow/scan_stitch.tcl``).
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Order
+   * - tile
+     - 4, about 405 flip-flops each
+     - chain k takes the k-th quarter of the flip-flops by x, runs north
+       along the west half of that quarter and back south along the east
+       half, and ends on a reset flip-flop near ``scan_out[k]``
+   * - top
+     - 32
+     - chain k runs from ``scan_in[k]`` through the k-th of 32 segments of
+       the spine's and column's flip-flops (cut by x), then through chain
+       k mod 4 of lane k/4 and of lane k/4 + 8, to ``scan_out[k]``
+
+``SDFH`` has only an inverted output, so each flip-flop inverts the chain,
+and a pattern leaves a chain inverted when its length is odd. Each chain
+ends on a flip-flop with a synchronous reset, so ``scan_out`` is known after
+reset without a scan load. Each scan port has its own buffer at the pin.
+The chains are checked twice: the floorplan check traces every chain from
+``scan_in`` to ``scan_out`` at global placement, and ``checks/scan_shift``
+shifts a pattern through every chain of the final netlists of both levels.
 
 Every register bank has a clock gate, and ``scan_en`` is the test enable of
 every gate, so in shift mode every bank is clocked. The enables in

@@ -14,12 +14,13 @@ backend_top_results := $(backend)/vpu_top/results/asap7/vpu_top/base
 BACKEND_CPUS ?= 8-13
 BACKEND_CORES ?= 6
 
-# The SDC is read again once the tree is built (flow/cts_post.tcl), and
-# hold is repaired to 10 ps, the margin that the top's flat timing took
-# from a block.
+# The SDC is read again once the tree is built (flow/cts_post.tcl). Hold is
+# repaired to 25 ps: the tile repaired to 10 ps missed by 13 ps at FF in
+# sign-off, on scan paths between register-file entries, once its clock
+# wires were routed, and the top's flat timing takes another 4 to 6 ps.
 backend_settings = SKIP_CTS_REPAIR_TIMING=1 \
 	PRE_CTS_TCL=$(CURDIR)/flow/cts_pre.tcl POST_CTS_TCL=$(CURDIR)/flow/cts_post.tcl \
-	HOLD_SLACK_MARGIN=10 SKIP_INCREMENTAL_REPAIR=1
+	HOLD_SLACK_MARGIN=25 SKIP_INCREMENTAL_REPAIR=1
 backend_cts_flow := flow/cts_pre.tcl flow/cts_post.tcl flow/direct_gates.tcl
 
 # A trial may stop the detailed router early (ROUTE_END_ITERATION=5); its

@@ -14,7 +14,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing_helper
+
+# Setup is repaired with scan_en held low, as sign-off times the functional
+# mode, so that the flow spends nothing on scan_en at the functional period.
+# Hold is repaired with scan_en free, which covers the shift paths too.
+set_case_analysis 0 [get_ports scan_en]
+repair_timing_helper -setup
+unset_case_analysis [get_ports scan_en]
+repair_timing_helper -hold
 
 detailed_placement
 check_placement -verbose

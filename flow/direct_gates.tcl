@@ -1,102 +1,62 @@
-# Clock gates that drive their registers directly, after the tree is built
+# Gated branches one buffer level shallower, after the tree is built
 #
 # The tree builder balances a gated branch by clocking its gate early, by
-# the gate's delay and its branch's buffers. A gate whose enable carries
-# stall then loses that much of its setup window. For the gates matching
-# DIRECT_CLOCK_GATES, the branch's buffers are removed, the gate is sized
-# up to drive its registers itself, and a short chain of buffers in front
-# of its clock pin takes the place of the removed ones. The registers keep
-# about their clock arrival, and the gate's clock comes later by the chain.
+# the gate's delay and its branch's buffers. Every enable carries stall, so
+# each buffer level under a gate is taken from the stall budget. Under each
+# gate matching DIRECT_CLOCK_GATES, the single buffers at the head of the
+# branch are removed, so that the gate drives the branch's first fanout
+# itself, and the gate is sized to DIRECT_CLOCK_GATE_CELL. Every branch
+# loses about one buffer delay, so the registers stay balanced among
+# themselves and the SDC read after this counts from their new mean.
 set block [ord::get_db_block]
 set gate_master [[ord::get_db] findMaster $::env(DIRECT_CLOCK_GATE_CELL)]
-set delay_master [[ord::get_db] findMaster $::env(DIRECT_CLOCK_DELAY_CELL)]
-if {$gate_master eq "NULL" || $delay_master eq "NULL"} {
-  utl::error FLW 961 "No cell $::env(DIRECT_CLOCK_GATE_CELL) or $::env(DIRECT_CLOCK_DELAY_CELL)."
+if {$gate_master eq "NULL"} {
+  utl::error FLW 961 "No cell $::env(DIRECT_CLOCK_GATE_CELL)."
 }
 
-proc is_clock_buffer {inst} {
-  set name [[$inst getMaster] getName]
-  return [expr {[string match BUF* $name] || [string match CLKBUF* $name]}]
-}
-
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      return [$iterm getNet]
+proc loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend found $iterm
     }
   }
-  return "NULL"
+  return $found
 }
 
 set gates 0
 set removed 0
-set added 0
 foreach inst [$block getInsts] {
-  if {![string match $::env(DIRECT_CLOCK_GATES) [$inst getName]]} {
+  if {![string match ICG* [[$inst getMaster] getName]]
+      || ![string match $::env(DIRECT_CLOCK_GATES) [$inst getName]]} {
     continue
   }
   incr gates
 
-  # the gated branch's buffers
+  # the single buffers at the head of the branch
   set gated [[$inst findITerm GCLK] getNet]
-  set front [list $gated]
-  set sinks {}
-  set buffers {}
-  while {$front ne ""} {
-    set next {}
-    foreach net $front {
-      if {$net eq "NULL"} {
-        continue
-      }
-      foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] ne "INPUT"} {
-          continue
-        }
-        if {[is_clock_buffer [$iterm getInst]]} {
-          lappend buffers [$iterm getInst]
-          lappend next [output_net [$iterm getInst]]
-        } else {
-          lappend sinks $iterm
-        }
-      }
+  while {1} {
+    set head [loads $gated]
+    if {[llength $head] != 1} {
+      break
     }
-    set front $next
-  }
-  foreach buffer $buffers {
-    set net [output_net $buffer]
+    set buffer [[lindex $head 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      break
+    }
+    set below [[$buffer findITerm Y] getNet]
+    set moved [loads $below]
     odb::dbInst_destroy $buffer
-    if {$net ne "NULL" && $net ne $gated} {
-      odb::dbNet_destroy $net
-    }
-    incr removed
-  }
-  foreach iterm $sinks {
-    if {[$iterm getNet] ne $gated} {
+    foreach iterm $moved {
       $iterm disconnect
       $iterm connect $gated
     }
+    odb::dbNet_destroy $below
+    incr removed
   }
-  $gated setNonDefaultRule NULL
   $inst swapMaster $gate_master
-
-  # delay on the gate's clock pin
-  set clock [$inst findITerm CLK]
-  set net [$clock getNet]
-  lassign [$inst getLocation] x y
-  for {set stage 0} {$stage < $::env(DIRECT_CLOCK_GATE_DELAY)} {incr stage} {
-    set buffer [odb::dbInst_create $block $delay_master "[$inst getName]_delay$stage"]
-    set delayed [odb::dbNet_create $block "[$gated getName]_delay$stage"]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $delayed
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net $delayed
-    incr added
-  }
-  $clock disconnect
-  $clock connect $net
 }
 if {$gates == 0} {
   utl::error FLW 963 "No clock gate matches $::env(DIRECT_CLOCK_GATES)."
 }
-utl::info FLW 964 "$gates clock gates now drive their registers directly: $removed clock buffers removed, $added delay buffers added."
+utl::info FLW 964 "$gates clock gates sized to $::env(DIRECT_CLOCK_GATE_CELL), $removed buffers removed at the heads of their branches."

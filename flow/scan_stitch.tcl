@@ -23,6 +23,11 @@ proc pin_center {bterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc by_x {insts} {
+  set keyed [lmap inst $insts {list [lindex [center $inst] 0] $inst}]
+  return [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+}
+
 proc is_reset_flop {inst} {
   return [string match {*$_SDFF*} [$inst getName]]
 }
@@ -55,18 +60,19 @@ proc snake {flops ascending} {
 }
 
 # The flops of a chain north along the west half and back south along the
-# east half, moved so that the reset flop nearest END comes last
-proc loop_order {flops end} {
-  set sorted [lsort -integer -command {apply {{a b} {
-    expr {[lindex [center $a] 0] - [lindex [center $b] 0]}
-  }}} $flops]
+# east half
+proc loop_order {flops} {
+  set sorted [by_x $flops]
   set half [expr {[llength $sorted] / 2}]
-  set order [concat [snake [lrange $sorted 0 [expr {$half - 1}]] 1] \
+  return [concat [snake [lrange $sorted 0 [expr {$half - 1}]] 1] \
     [snake [lrange $sorted $half end] 0]]
+}
 
-  lassign $end end_x end_y
+# The reset flop of FLOPS nearest to LOCATION
+proc nearest_reset_flop {flops location} {
+  lassign $location end_x end_y
   set best ""
-  foreach inst $order {
+  foreach inst $flops {
     if {![is_reset_flop $inst]} {
       continue
     }
@@ -78,10 +84,9 @@ proc loop_order {flops end} {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 941 "A scan chain of [llength $flops] flops holds no reset flop to end on."
+    utl::error FLW 941 "No reset flop is left to end a scan chain on."
   }
-  set position [lsearch -exact $order $best]
-  return [concat [lreplace $order $position $position] [list $best]]
+  return $best
 }
 
 # A buffer of MASTER at LOCATION from net FROM to net TO
@@ -93,6 +98,12 @@ proc add_buffer {name master from to location} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   return $inst
+}
+
+# A port's name without brackets, which a SPEF would carry unescaped in a
+# net name and the timer would then read as a bus bit
+proc plain_name {bterm} {
+  return [string map {[ _ ] {}} [$bterm getName]]
 }
 
 proc new_net {name} {
@@ -122,8 +133,8 @@ proc scan_source {bterm buffer_master} {
   foreach iterm $loads {
     $iterm disconnect
   }
-  set source [new_net "[$bterm getName]_buffered"]
-  add_buffer "[$bterm getName]_buffer" $buffer_master $net $source [pin_center $bterm]
+  set source [new_net "[plain_name $bterm]_buffered"]
+  add_buffer "[plain_name $bterm]_buffer" $buffer_master $net $source [pin_center $bterm]
   return $source
 }
 
@@ -170,16 +181,24 @@ foreach inst [$block getInsts] {
 
 if {$tiles eq ""} {
   # lane tile
+  # The reset flops gather near the pins, so each chain's last flop is
+  # picked first and the rest are shared out by x.
   set chains 4
-  set sorted [lsort -integer -command {apply {{a b} {
-    expr {[lindex [center $a] 0] - [lindex [center $b] 0]}
-  }}} $flops]
+  set ends {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set end [nearest_reset_flop $flops [pin_center $scan_out]]
+    lappend ends $end
+    set position [lsearch -exact $flops $end]
+    set flops [lreplace $flops $position $position]
+  }
+  set sorted [by_x $flops]
   set size [expr {int(ceil([llength $sorted] / double($chains)))}]
   for {set chain 0} {$chain < $chains} {incr chain} {
     set members [lrange $sorted [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    set order [loop_order $members [pin_center $scan_out]]
+    set order [concat [loop_order $members] [list [lindex $ends $chain]]]
     set last [stitch [scan_source $scan_in $buffer_master] $order]
     scan_sink $scan_out $last $buffer_master
     utl::info FLW 943 "Chain $chain: [llength $order] flops, ending on [[lindex $order end] getName]."
@@ -207,9 +226,7 @@ if {$tiles eq ""} {
     }
   }
 
-  set sorted [lsort -integer -command {apply {{a b} {
-    expr {[lindex [center $a] 0] - [lindex [center $b] 0]}
-  }}} $flops]
+  set sorted [by_x $flops]
   set size [expr {int(ceil([llength $sorted] / double($chains)))}]
   for {set chain 0} {$chain < $chains} {incr chain} {
     set pair [expr {$chain / 4}]

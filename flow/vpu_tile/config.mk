@@ -32,10 +32,8 @@ export PLACE_DENSITY = 0.66
 export SKIP_REPORT_METRICS = 1
 
 # clock tree
-# The register file's entry gates take stall in their enables. They drive
-# their 32 registers themselves, behind three buffers that stand in for
-# the branch's two levels (flow/direct_gates.tcl).
-export DIRECT_CLOCK_GATES = u_vrf.g_entry*.u_entry_gate/u_icg
-export DIRECT_CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
-export DIRECT_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
-export DIRECT_CLOCK_GATE_DELAY = 3
+# Every gate drives its branch's first fanout itself, with the head
+# buffers removed (flow/direct_gates.tcl), to give stall about one buffer
+# delay more.
+export DIRECT_CLOCK_GATES = *
+export DIRECT_CLOCK_GATE_CELL = ICGx3_ASAP7_75t_L
