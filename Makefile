@@ -149,7 +149,8 @@ $(top)/floorplan.done: $(top)/floorplan.sum
 floorplan-top: $(top)/floorplan.done
 
 $(top)/place.sum: $(top_flow) flow/place_repair.tcl flow/connect_supplies.tcl flow/vpu_top/place_post.tcl \
-		flow/vpu_top/port_column.tcl flow/scan_stitch.tcl flow/vpu_top/paths.tcl $(place_reports) $(TOP_SDC) FORCE \
+		flow/vpu_top/port_column.tcl flow/vpu_top/mantissa_drivers.tcl flow/vpu_top/mantissa_ends.tcl \
+		flow/scan_stitch.tcl flow/vpu_top/paths.tcl $(place_reports) $(TOP_SDC) FORCE \
 		| $(top)/floorplan.done
 	$(call checksum,$(dont_use),$(top)/floorplan.done)
 $(top)/place.done: $(top)/place.sum

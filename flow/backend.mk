@@ -14,20 +14,24 @@ backend_top_results := $(backend)/vpu_top/results/asap7/vpu_top/base
 BACKEND_CPUS ?= 8-13
 BACKEND_CORES ?= 6
 
-# The SDC is read again once the tree is built (flow/cts_post.tcl). Hold is
-# repaired to 25 ps: the tile repaired to 10 ps missed by 13 ps at FF in
-# sign-off, on scan paths between register-file entries, once its clock
-# wires were routed, and the top's flat timing takes another 4 to 6 ps.
+# The SDC is read again once the tree is built (flow/cts_post.tcl), and
+# hold is repaired to 10 ps there. Repaired to 25 ps, the tile's hold
+# buffers took its utilization from 62.5 to 65.6%, so what the routed clock
+# wires take from that margin is repaired by ECO on the routed database.
 backend_settings = SKIP_CTS_REPAIR_TIMING=1 \
 	PRE_CTS_TCL=$(CURDIR)/flow/cts_pre.tcl POST_CTS_TCL=$(CURDIR)/flow/cts_post.tcl \
-	HOLD_SLACK_MARGIN=25 SKIP_INCREMENTAL_REPAIR=1
+	HOLD_SLACK_MARGIN=10 SKIP_INCREMENTAL_REPAIR=1
 backend_cts_flow := flow/cts_pre.tcl flow/cts_post.tcl flow/direct_gates.tcl
 
 # A trial may stop the detailed router early (ROUTE_END_ITERATION=5); its
-# markers then stand in 5_route_drc.rpt.
+# markers then stand in 5_route_drc.rpt. It may also let global route end
+# with overflow after ten rounds of rip-up (ROUTE_ALLOW_CONGESTION=1), to
+# reach a first GDS.
 ROUTE_END_ITERATION ?=
+ROUTE_ALLOW_CONGESTION ?=
 backend_route_settings = PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route_layers.tcl \
-	$(if $(ROUTE_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION))
+	$(if $(ROUTE_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)) \
+	$(if $(ROUTE_ALLOW_CONGESTION),GLOBAL_ROUTE_ARGS='-congestion_iterations 10 -allow_congestion -verbose')
 backend_route_flow := flow/route_layers.tcl
 
 # $(call backend_orfs,LEVEL,SDC) runs the stage engine on a level's copy
@@ -50,7 +54,8 @@ backend_cts = $(call backend_orfs,$(1),$(2)) do-4_1_cts do-4_cts
 backend_route = $(call backend_orfs,$(1),$(2)) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 backend_final = $(call backend_orfs,$(1),$(2)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-.PHONY: cts-tile route-tile final-tile cts-top route-top final-top clean-backend-tile clean-backend-top
+.PHONY: cts-tile route-tile final-tile eco-tile cts-top route-top final-top clock-report-top clean-backend-tile \
+	clean-backend-top
 
 # lane tile
 
@@ -81,10 +86,39 @@ $(backend_tile)/final.done: $(backend_tile)/final.sum
 	cp $< $@
 final-tile: $(backend_tile)/final.done
 
+# Hold repair by ECO on the routed tile (flow/eco_hold.tcl), into the eco
+# variant, whose final stage writes the database, SPEF and GDS that the
+# views and sign-off read
+ECO_HOLD_MARGIN ?= 10
+backend_tile_eco := $(backend)/vpu_tile/results/asap7/vpu_tile/eco
+
+$(backend_tile)/eco.sum: flow/eco_hold.tcl FORCE | $(backend_tile)/final.done
+	$(call checksum,$(ECO_HOLD_MARGIN),$(backend_tile)/final.done)
+$(backend_tile)/eco.done: $(backend_tile)/eco.sum
+	rm -rf $(backend_tile_eco)
+	mkdir -p $(backend_tile_eco)
+	cp $(backend_tile_results)/6_final.odb $(backend_tile_eco)/6_eco_input.odb
+	cp $(backend_tile_results)/6_final.sdc $(backend_tile_eco)/6_eco_input.sdc
+	$(call backend_orfs,vpu_tile,$(TILE_SDC)) FLOW_VARIANT=eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco
+	$(call backend_orfs,vpu_tile,$(TILE_SDC)) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	cp $< $@
+eco-tile: $(backend_tile)/eco.done
+
 clean-backend-tile:
 	rm -rf $(backend)/vpu_tile $(backend_tile)
 
 # slot top
+
+# The top lays its own clock trunk before the tree builder and balances it
+# after, then runs the shared steps (flow/vpu_top/cts_pre.tcl, cts_post.tcl).
+# Its global route has layer settings of its own (flow/vpu_top/route_layers.tcl).
+backend_top_settings = PRE_CTS_TCL=$(CURDIR)/flow/vpu_top/cts_pre.tcl \
+	POST_CTS_TCL=$(CURDIR)/flow/vpu_top/cts_post.tcl
+backend_top_cts_flow := flow/vpu_top/cts_pre.tcl flow/vpu_top/cts_post.tcl flow/vpu_top/clock_trunk.tcl \
+	flow/vpu_top/tile_clock.tcl
+backend_top_route_settings = PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/vpu_top/route_layers.tcl
+backend_top_route_flow := flow/vpu_top/route_layers.tcl
 
 $(backend_top)/import.sum: FORCE
 	$(call checksum,,$(top)/place.done $(top_results)/3_place.odb $(top_results)/3_place.sdc)
@@ -92,17 +126,18 @@ $(backend_top)/import.done: $(backend_top)/import.sum
 	$(call backend_copy,vpu_top)
 	cp $< $@
 
-$(backend_top)/cts.sum: $(top_flow) $(backend_cts_flow) $(TOP_SDC) FORCE | $(backend_top)/import.done
-	$(call checksum,$(dont_use) $(backend_settings),$(backend_top)/import.done)
+$(backend_top)/cts.sum: $(top_flow) $(backend_cts_flow) $(backend_top_cts_flow) $(TOP_SDC) FORCE \
+		| $(backend_top)/import.done
+	$(call checksum,$(dont_use) $(backend_settings) $(backend_top_settings),$(backend_top)/import.done)
 $(backend_top)/cts.done: $(backend_top)/cts.sum
-	$(call backend_cts,vpu_top,$(TOP_SDC))
+	$(call backend_cts,vpu_top,$(TOP_SDC)) $(backend_top_settings)
 	cp $< $@
 cts-top: $(backend_top)/cts.done
 
-$(backend_top)/route.sum: $(backend_route_flow) FORCE | $(backend_top)/cts.done
-	$(call checksum,$(backend_route_settings),$(backend_top)/cts.done)
+$(backend_top)/route.sum: $(backend_route_flow) $(backend_top_route_flow) FORCE | $(backend_top)/cts.done
+	$(call checksum,$(backend_route_settings) $(backend_top_route_settings),$(backend_top)/cts.done)
 $(backend_top)/route.done: $(backend_top)/route.sum
-	$(call backend_route,vpu_top,$(TOP_SDC))
+	$(call backend_route,vpu_top,$(TOP_SDC)) $(backend_top_route_settings)
 	cp $< $@
 route-top: $(backend_top)/route.done
 
@@ -112,6 +147,15 @@ $(backend_top)/final.done: $(backend_top)/final.sum
 	$(call backend_final,vpu_top,$(TOP_SDC))
 	cp $< $@
 final-top: $(backend_top)/final.done
+
+# Clock latency and skew across the top and the tiles, one corner per
+# session, on the stage CLOCK_REPORT_STAGE (4_cts, 5_route or 6_final)
+CLOCK_REPORT_STAGE ?= 6_final
+clock-report-top:
+	$(call backend_orfs,vpu_top,$(TOP_SDC)) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl \
+		RUN_LOG_NAME_STEM=clock_report_slow CLOCK_REPORT_STAGE=$(CLOCK_REPORT_STAGE)
+	$(call backend_orfs,vpu_top,$(TOP_SDC)) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl \
+		RUN_LOG_NAME_STEM=clock_report_fast CLOCK_REPORT_STAGE=$(CLOCK_REPORT_STAGE)
 
 clean-backend-top:
 	rm -rf $(backend)/vpu_top $(backend_top)

@@ -24,7 +24,7 @@ foreach line [split [read $flow_sdc] "\n"] {
 close $flow_sdc
 close $views_sdc
 if {![catch {exec grep -q set_driving_cell $views_sdc_file}]} {
-  utl::error FLW 931 "$views_sdc_file still sets a driving cell."
+  utl::error FLW 934 "$views_sdc_file still sets a driving cell."
 }
 
 # Design and libraries

@@ -17,6 +17,8 @@ export TILE_VIEWS ?= $(abspath $(flow_dir)/../build/flow/vpu_tile/results/asap7/
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/vpu_tile.lef
 export ADDITIONAL_SLOW_LIBS = $(TILE_VIEWS)/vpu_tile_slow.lib
 export ADDITIONAL_FAST_LIBS = $(TILE_VIEWS)/vpu_tile_fast.lib
+export TILE_GDS ?= $(abspath $(flow_dir)/../build/views/vpu_tile/vpu_tile.gds)
+export ADDITIONAL_GDS = $(TILE_GDS)
 
 # floorplan
 # West to east: pin margin, port column (5.022 um), a 4.32 um channel,
@@ -38,11 +40,33 @@ export MAX_ROUTING_LAYER = M7
 # With the port column fenced, routability-driven global placement diverged
 # (overflow back up to 0.95 after the fence had converged).
 export GPL_ROUTABILITY_DRIVEN = 0
+# Every load and store mantissa wire gets a driver at each end and no
+# repeaters, which could only stand in the spine (mantissa_drivers.tcl).
+export PRE_GLOBAL_PLACE_TCL = $(block_dir)/mantissa_drivers.tcl
+export MANTISSA_DRIVER_CELL = BUFx6f_ASAP7_75t_L
 export POST_GLOBAL_PLACE_TCL = $(block_dir)/place_post.tcl
 export POST_RESIZE_TCL = $(flow_dir)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(flow_dir)/place_repair.tcl
 export PLACE_DENSITY = 0.60
 export SKIP_REPORT_METRICS = 1
+
+# clock tree
+# A trunk of our own along the spine with a tap for each tile pair
+# (clock_trunk.tcl), balanced against the tile's insertion delay after the
+# tree is built (cts_post.tcl). The placed tile's views time its ports with
+# an ideal clock, and their clock-tree arcs (15 and 720 ps at SS) describe
+# its unbuffered clock net, so the top balances against 0 ps. With views
+# of a tile that has its tree, leave TILE_CLOCK_INSERTION empty and the
+# midpoint of their arcs is taken.
+export TILE_CLOCK_INSERTION ?= 0
+export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_L
+export CLOCK_TRUNK_SPACING = 100
+export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
+export CLOCK_GATE_DIRECT_CELL = ICGx4_ASAP7_75t_L
+export CLOCK_GATE_DIRECT_MAX = 48
+export CLOCK_GATE_DIRECT_SPAN = 20
+export CTS_CLUSTER_SIZE = 10
+export CTS_CLUSTER_DIAMETER = 20
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(block_dir)/layer_rc.tcl

@@ -1,4 +1,5 @@
-# Port column, then scan chains, after global placement
+# Port column, mantissa wire ends, then scan chains, after global placement
 set script_dir [file dirname [file normalize [info script]]]
 source [file join $script_dir port_column.tcl]
+source [file join $script_dir mantissa_ends.tcl]
 source [file join $script_dir .. scan_stitch.tcl]

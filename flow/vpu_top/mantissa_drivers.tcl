@@ -1,0 +1,105 @@
+# Load and store mantissas between the port column and the tiles, before
+# global placement
+#
+# Each mantissa bit is one long wire over its own tile row, with a driver
+# at each end: in the column beside the load register, and beside the
+# tile's pin for the store. The wire is kept from further buffering
+# (dont_touch). Repeaters could only stand in the spine, and then the
+# 1,024 wires would run along the spine too: on the earlier placement they
+# were 639 of the 1,201 nets within the spine at x = 150 um. Each path has
+# a whole cycle, so only the slew at the far end counts.
+global block driver_master port_group
+set block [ord::get_db_block]
+set driver_master [[ord::get_db] findMaster $::env(MANTISSA_DRIVER_CELL)]
+if {$driver_master eq "NULL"} {
+  utl::error FLW 990 "No cell $::env(MANTISSA_DRIVER_CELL)."
+}
+set port_group [$block findGroup port_column]
+if {$port_group eq "NULL"} {
+  utl::error FLW 991 "No port_column group."
+}
+
+proc signal_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# A driver named NAME that takes over the loads LOADS of NET, on a new net
+# of the same name
+proc split_net {net loads name} {
+  set inst [odb::dbInst_create $::block $::driver_master $name]
+  set wire [odb::dbNet_create $::block $name]
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $wire
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $wire
+  }
+  set driver [driver_of $net]
+  lassign [$driver getAvgXY] found x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  $wire setDoNotTouch 1
+  return $inst
+}
+
+set loads_split 0
+set stores_split 0
+foreach tile [$block getInsts] {
+  if {[[$tile getMaster] getName] ne "vpu_tile"} {
+    continue
+  }
+  foreach iterm [$tile getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+
+    # load: the cell at the tile's pin takes the long wire from a driver
+    # beside the column register
+    if {[string match ld_mant* $pin]} {
+      set end [[driver_of $net] getInst]
+      if {[$end getGroup] eq $port_group} {
+        utl::warn FLW 994 "[$tile getName]/$pin is driven from the column without a cell at the tile."
+        continue
+      }
+      set input [signal_input $end]
+      set long [$input getNet]
+      set source [driver_of $long]
+      if {$source eq "NULL" || [[$source getInst] getGroup] ne $port_group} {
+        utl::warn FLW 992 "[$tile getName]/$pin is not fed from the port column."
+        continue
+      }
+      set driver [split_net $long [list $input] mantissa_load_$loads_split]
+      $port_group addInst $driver
+      incr loads_split
+    }
+
+    # store: a driver beside the tile's pin takes every load of the wire
+    if {[string match st_mant* $pin]} {
+      set loads {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+      split_net $net $loads mantissa_store_$stores_split
+      incr stores_split
+    }
+  }
+}
+utl::info FLW 993 "Mantissa wires with a driver at each end: $loads_split loads, $stores_split stores."
