@@ -25,14 +25,15 @@ backend_cts_flow := flow/cts_pre.tcl flow/cts_post.tcl flow/direct_gates.tcl
 
 # A trial may stop the detailed router early (ROUTE_END_ITERATION=5); its
 # markers then stand in 5_route_drc.rpt. It may also let global route end
-# with overflow after ten rounds of rip-up (ROUTE_ALLOW_CONGESTION=1), to
-# reach a first GDS.
+# with overflow after two rounds of rip-up (ROUTE_ALLOW_CONGESTION=1,
+# flow/route_trial.tcl), to reach a first GDS.
 ROUTE_END_ITERATION ?=
 ROUTE_ALLOW_CONGESTION ?=
 backend_route_settings = PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route_layers.tcl \
 	$(if $(ROUTE_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)) \
-	$(if $(ROUTE_ALLOW_CONGESTION),GLOBAL_ROUTE_ARGS='-congestion_iterations 10 -allow_congestion -verbose')
-backend_route_flow := flow/route_layers.tcl
+	$(if $(ROUTE_ALLOW_CONGESTION),ROUTE_ALLOW_CONGESTION=1 SKIP_ANTENNA_REPAIR=1 \
+		GLOBAL_ROUTE_ARGS='-congestion_iterations 2 -verbose')
+backend_route_flow := flow/route_layers.tcl flow/route_trial.tcl
 
 # $(call backend_orfs,LEVEL,SDC) runs the stage engine on a level's copy
 backend_orfs = TMPDIR=/tmp taskset -c $(BACKEND_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

@@ -8,3 +8,6 @@
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M5 0.15
+
+# route trial
+source [file join [file dirname [info script]] route_trial.tcl]

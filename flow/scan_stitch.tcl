@@ -143,9 +143,9 @@ proc scan_source {bterm buffer_master} {
 proc scan_sink {bterm from buffer_master} {
   set old [$bterm getNet]
   $bterm disconnect
-  set net [new_net "[$bterm getName]_buffered"]
+  set net [new_net "[plain_name $bterm]_buffered"]
   $bterm connect $net
-  add_buffer "[$bterm getName]_buffer" $buffer_master $from $net [pin_center $bterm]
+  add_buffer "[plain_name $bterm]_buffer" $buffer_master $from $net [pin_center $bterm]
   if {$old ne "NULL" && [llength [$old getITerms]] == 1} {
     set driver [[lindex [$old getITerms] 0] getInst]
     if {[string match TIE* [[$driver getMaster] getName]]} {

@@ -1,7 +1,7 @@
 # Hand-off views of each level, from its routed database
 
 VIEWS_HOME ?= build/views
-VIEWS_TILE_RESULTS ?= $(backend_tile_results)
+VIEWS_TILE_RESULTS ?= $(backend_tile_eco)
 VIEWS_TOP_RESULTS ?= $(backend_top_results)
 VIEWS_STAGE ?= 6_final
 VIEWS_CPUS ?= $(BACKEND_CPUS)

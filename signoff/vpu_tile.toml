@@ -4,8 +4,8 @@ patience = 2
 
 [files]
 synth = "build/flow/vpu_tile/results/asap7/vpu_tile/base/1_2_yosys.v"
-odb = "build/backend/vpu_tile/results/asap7/vpu_tile/base/6_final.odb"
-gds = "build/backend/vpu_tile/results/asap7/vpu_tile/base/6_final.gds"
+odb = "build/backend/vpu_tile/results/asap7/vpu_tile/eco/6_final.odb"
+gds = "build/backend/vpu_tile/results/asap7/vpu_tile/eco/6_final.gds"
 
 [[mode]]
 name = "func"

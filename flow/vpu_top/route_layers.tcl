@@ -10,3 +10,6 @@
 set_global_routing_layer_adjustment M2 0.35
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M6 0.15
+
+# route trial
+source [file join [file dirname [info script]] .. route_trial.tcl]

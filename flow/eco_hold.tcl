@@ -1,0 +1,94 @@
+# Hold repair on a routed level, as an ECO
+#
+# The tree's repair sees clock wires estimated on M5, and the routed leaves
+# on M2 and M3 move the skew between gated branches by 20 ps or so. This
+# stage times the routed database with extracted parasitics and repairs hold
+# there. Only the new buffers move: every other cell is locked around the
+# legalization, and only the nets whose pins changed lose their wires before
+# the router runs again. The result is the 6_1_fill of the eco variant.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_input.odb 6_eco_input.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# plain names
+# A SPEF carries an unescaped bus index inside a name (scan_out[0]_buffer)
+# as it stands, and the timer reads it back as a bus bit, so such cells and
+# nets lose their parasitics. They are renamed before extraction.
+set renamed 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if {[regexp {(^|[^\\])\[[0-9]+\][^\[]} $name]} {
+    $object rename [regsub -all {(^|[^\\])\[([0-9]+)\]} $name {\1_\2}]
+    incr renamed
+  }
+}
+utl::info FLW 972 "$renamed cells and nets renamed."
+
+# extracted parasitics, one rule set for both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_eco_input.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_input.spef
+}
+report_worst_slack -min
+report_worst_slack -max
+
+# repair
+remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+}
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Only new and resized cells may move.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# Nets of the new, resized or moved cells are routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $touched $net] < 0} {
+      lappend touched $net
+    }
+  }
+}
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 970 "[llength $touched] nets to route again."
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+if {![design_is_routed]} {
+  utl::error FLW 971 "The ECO left nets unrouted."
+}
+
+# fill, and the database that the final stage reads
+filler_placement $::env(FILL_CELLS)
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
