@@ -565,14 +565,64 @@ Clocking
 
 ``clk`` enters on the east edge at the spine. Its tree is a trunk running
 west along the spine with one tap for each tile pair, eight taps in all.
-Each tap drives the clock pins of the pair's two tiles, which face each
-other there, and the spine registers around it. The taps are balanced
-against each tile's insertion delay as the tile's timing view gives it, so
-that registers on both sides of a tile port see nearly the same clock. The
-west column hangs off the end of the trunk.
+The trunk is a balanced tree of ``BUFx12f`` on the spine's middle line, laid
+by ``flow/vpu_top/clock_trunk.tcl`` before the tree builder runs. Each tap
+drives one buffer for the clock pins of the pair's two tiles, which face
+each other there, and one head buffer for the spine's gates near it, and
+the tree builder builds only below the heads. The west column hangs off the
+westmost tap. After the tree, delay buffers go in front of each tile driver
+and head until all arrive within half a buffer delay of the latest, counting
+each tile's insertion delay from its timing view, so that registers on both
+sides of a tile port see nearly the same clock.
 
-The clock gates sit at the root of their banks, and gated branches are one
-buffer level deep, to keep the gate's early clock close to the registers'.
+.. list-table:: Clock arrival across both levels (first top tree, on the placed tile views, ``make clock-report-top``)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - top registers (1,612)
+     - 351 to 410 ps, mean 396 ps
+     - 225 to 265 ps, mean 254 ps
+   * - tile registers (at the tile pins, insertion taken as 0)
+     - 398 to 406 ps
+     - 254 to 259 ps
+   * - clock-gate clock pins at the top
+     - 332 to 387 ps, mean 352 ps
+     - 217 to 240 ps, mean 228 ps
+   * - skew across both levels
+     - 59 ps
+     - 40 ps
+
+These figures count the tile's insertion delay as 0, because the placed
+tile's view has no tree. They are estimates until the top is balanced
+against the routed tile's views, whose clock reaches the tile's registers
+193 ps after its pin at SS.
+
+The clock gates sit at the root of their banks. The tree builder balances
+each gated branch by clocking its gate early, by the gate's delay and the
+branch's buffers, and that early clock comes out of the stall budget. After
+the tree is built, the flow removes the single buffers at the head of every
+gated branch and sizes every gate to ``ICGx3_ASAP7_75t_L``, so that each
+gate drives its branch's first fanout itself (``flow/direct_gates.tcl``).
+All branches lose about one buffer delay together, so the registers stay
+balanced among themselves, and the SDC, read again after this step, counts
+the port budgets from their new mean arrival. In the tile this moved the
+worst gate check by about 50 ps.
+
+.. list-table:: Tile clock tree (fourth route, sign-off figures)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - mean clock arrival at the registers
+     - 193 ps at SS, 142 ps at TT, 114 ps at FF
+   * - skew between registers
+     - 72 ps
+   * - skew of port registers from the mean
+     - 26 ps (the limit is 30 ps)
+   * - clock-pin slew at TT
+     - 33 ps (the limit is 60 ps)
 
 Power grid
 ----------
@@ -586,8 +636,18 @@ The specification allows a static drop of 3% per rail, 18.9 mV at 0.63 V.
 The drops of the two levels add, so the limit is shared out. The tile takes
 1% (6.3 mV) from its M5 pins to its cells, which its strap pitch controls.
 The top takes 2% (12.6 mV) from the source points to the tile pins, which
-the M8 and M9 mesh and the source pitch control. The source pitch is set by
-the top's IR-drop work and will be written down here with the reason.
+the M8 and M9 mesh and the source pitch control.
+
+The source points stand for bumps on a 43.2 um pitch for each rail, two M9
+strap pitches, with the VDD and VSS bumps staggered so that neighbouring
+bumps are about 29 um apart. Each bump is three points on its M9 strap
+inside a 16 um pad. The top draws about 16 x 5.9 mW plus the spine's share,
+about 1.4 W/mm2 (an estimate from the tile's power at TT). The sign-off tool's
+notes on this kit (``signoff help closing``, section on ASAP7 at 20,000
+cells and more) report 1.3% at a 50 um pitch and 1.6 W/mm2 with the same
+pad model, which scales to about 0.85% here. A 64.8 um pitch would
+scale to about 1.9% and leave no room under the 2%. The drop at this pitch
+has not been measured yet.
 
 Scan and clock gating
 ---------------------

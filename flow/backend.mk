@@ -90,18 +90,24 @@ final-tile: $(backend_tile)/final.done
 # Hold repair by ECO on the routed tile (flow/eco_hold.tcl), into the eco
 # variant, whose final stage writes the database, SPEF and GDS that the
 # views and sign-off read
+# ECO_HOLD_REPAIR=0 runs the stage without the repair, for its renaming
+# and final stage alone: its router pass reroutes every net, not only the
+# touched ones (runs/tile_route_fourth.rst).
 ECO_HOLD_MARGIN ?= 10
+ECO_HOLD_REPAIR ?= 1
 backend_tile_eco := $(backend)/vpu_tile/results/asap7/vpu_tile/eco
 
 $(backend_tile)/eco.sum: flow/eco_hold.tcl FORCE | $(backend_tile)/final.done
-	$(call checksum,$(ECO_HOLD_MARGIN),$(backend_tile)/final.done)
+	$(call checksum,$(ECO_HOLD_MARGIN) $(ECO_HOLD_REPAIR),$(backend_tile)/final.done)
 $(backend_tile)/eco.done: $(backend_tile)/eco.sum
 	rm -rf $(backend_tile_eco)
 	mkdir -p $(backend_tile_eco)
 	cp $(backend_tile_results)/6_final.odb $(backend_tile_eco)/6_eco_input.odb
 	cp $(backend_tile_results)/6_final.sdc $(backend_tile_eco)/6_eco_input.sdc
-	$(call backend_orfs,vpu_tile,$(TILE_SDC)) FLOW_VARIANT=eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	cp $(backend_tile_results)/6_final.spef $(backend_tile_eco)/6_eco_input.spef
+	$(call backend_orfs,vpu_tile,$(TILE_SDC)) FLOW_VARIANT=eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_REPAIR=$(ECO_HOLD_REPAIR) \
 		run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco
+	cp $(backend_tile_eco)/6_1_fill.sdc $(backend_tile_eco)/5_route.sdc
 	$(call backend_orfs,vpu_tile,$(TILE_SDC)) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 	cp $< $@
 eco-tile: $(backend_tile)/eco.done

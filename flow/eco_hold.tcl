@@ -2,8 +2,8 @@
 #
 # The tree's repair sees clock wires estimated on M5, and the routed leaves
 # on M2 and M3 move the skew between gated branches by 20 ps or so. This
-# stage times the routed database with extracted parasitics and repairs hold
-# there. Only the new buffers move: every other cell is locked around the
+# stage times the routed database with its extracted parasitics and repairs
+# hold there. Only the new buffers move: every other cell is locked around the
 # legalization, and only the nets whose pins changed lose their wires before
 # the router runs again. The result is the 6_1_fill of the eco variant.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -14,7 +14,8 @@ set block [ord::get_db_block]
 # plain names
 # A SPEF carries an unescaped bus index inside a name (scan_out[0]_buffer)
 # as it stands, and the timer reads it back as a bus bit, so such cells and
-# nets lose their parasitics. They are renamed before extraction.
+# nets lose their parasitics. They are renamed here, so that the final
+# stage's extraction of this database carries them.
 set renamed 0
 foreach object [concat [$block getInsts] [$block getNets]] {
   set name [$object getName]
@@ -25,10 +26,10 @@ foreach object [concat [$block getInsts] [$block getNets]] {
 }
 utl::info FLW 972 "$renamed cells and nets renamed."
 
-# extracted parasitics, one rule set for both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_eco_input.spef
+# parasitics of the final stage, one rule set for both corners
+# extract_parasitics drops the wires' patches from the database, which then
+# breaks min-area and corner-spacing rules, so the final stage's own
+# extraction is read instead of running one here.
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_input.spef
 }
@@ -44,7 +45,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
 }
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+if {$::env(ECO_HOLD_REPAIR)} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
 
 # Only new and resized cells may move.
 foreach inst [$block getInsts] {
@@ -82,7 +85,9 @@ foreach net $touched {
 }
 utl::info FLW 970 "[llength $touched] nets to route again."
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+if {$touched ne ""} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+}
 if {![design_is_routed]} {
   utl::error FLW 971 "The ECO left nets unrouted."
 }

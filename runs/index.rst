@@ -100,6 +100,56 @@ area the standard-cell area in um2 without taps and fill.
      - 3,050
      - 2,257
      - ``tile_route_first.rst``
+   * - tile, ICGx4 gates driving the register file directly
+     - tile
+     - clock tree, stopped
+     -
+     -
+     - +0.010
+     -
+     -
+     -
+     - ``tile_route_second.rst``
+   * - tile, stitched scan, 81 um core, whole sign-off run
+     - tile
+     - detailed route; GDS
+     - -0.004
+     - -0.015
+     - -0.013
+     - 0
+     - 0
+     - 2,276
+     - ``tile_route_second.rst``
+   * - tile, hold repaired to 25 ps
+     - tile
+     - clock tree, stopped (65.6% utilization)
+     -
+     -
+     - +0.019
+     -
+     -
+     - 2,388
+     - ``tile_route_second.rst``
+   * - tile, fourth route, eco variant without repair, whole sign-off run
+     - tile
+     - detailed route; GDS
+     - -0.021
+     - -0.044
+     - -0.013
+     - 0
+     - 0
+     - 2,269
+     - ``tile_route_fourth.rst``
+   * - top, trunk and spine mantissa drivers
+     - top
+     - global route, stopped (GRT-0116)
+     - -0.012
+     - -0.016
+     - -0.007
+     - 17
+     -
+     -
+     - ``top_route_first.rst``
 
 Records that decided something without a layout: ``sizing.rst`` (cell
 counts and the register-file depth) and ``bench.rst`` (throughput window and

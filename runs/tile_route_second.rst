@@ -98,5 +98,15 @@ it, and hold with it free.
      - 90,763 um
 
 Power and IR drop were not measured in this run, because their parasitics
-did not fit. The next run carries the name fix, the hold margin and the
-split repair.
+did not fit.
+
+The next run carried the name fix, the split repair and a hold margin of
+25 ps. Its tree stage inserted hold buffers for 1,692 endpoints, most of
+them scan-enable and scan-input pins, and the cell area grew by 8.4%::
+
+    utilization 65.60% (65.01% without taps), target 62% +/- 1
+
+That is outside the specification's 62%, so it was stopped before routing.
+The margin went back to 10 ps, and what the routed clock wires take from it
+is repaired by an ECO on the routed database (``flow/eco_hold.tcl``), which
+touches only the endpoints that sign-off's parasitics show short.
