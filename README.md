@@ -9,59 +9,73 @@ rescale loop across the array. It is built in ASAP7 for 850 MHz at SS
 times by the top `vpu_top`, which holds the spine flat and the load and store
 port registers in a column on its west edge.
 
-![The top level at placement: port column on the west edge, two rows of eight tiles with the lower row mirrored, and the spine between them](runs/vpu_top_place.png)
+![The routed lane tile, 46.224 x 82.62 um, with its pins on the south edge](runs/vpu_tile_route.png)
 
-The design is **not signed off**. Both levels are placed. The tile has also
-been through its clock tree and a first, unfinished detailed route to a GDS
-and a whole `signoff` run, which fails on routing, DRC, LVS and one setup path
-(`runs/tile_route_first.rst`). The top's clock tree and routing, the hand-off
-views and the leakage-recovery ECO are still to come.
+The design is **not signed off**. Both levels are placed with stitched scan
+chains. The tile is routed clean to a GDS at 62.3% utilization and has a
+whole `signoff run`, which fails on 25 scan-enable slew pins, -21 ps of
+setup on `stall` and -13 ps of hold on scan paths
+([runs/tile_route_fourth.rst](runs/tile_route_fourth.rst)). The top has its
+clock trunk and a global route that still overflows by 17 in the spine
+([runs/top_route_first.rst](runs/top_route_first.rst)); it has no GDS and no
+whole `signoff` run yet. The leakage-recovery ECO has not started.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 vector operation per cycle, sustained | 1.000 | bench `workload`, `signoff --only lock,design,bench` |
-| Bench | every run passes | 10 of 10 runs pass | `make bench` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 (`--seed 2`: 29, 20) | `signoff --only mutants` |
-| Coverage | 90% of lines and branches | 100%, 100% | `signoff --only coverage` |
-| Clock | 1.176 ns at SS, 35 ps uncertainty, 5% OCV | at placement with ideal clocks: tile WNS +0.063 ns, top +0.001 ns (+0.012 and -0.038 ns with `scan_en` free) | [runs/placement.rst](runs/placement.rst) |
-| Tile size | about 22,000 cells (plan's estimate) | 16,924 synthesized, 15,201 placed, at 24 register-file entries | [runs/sizing.rst](runs/sizing.rst) |
+| Throughput | 1 vector operation per cycle, sustained | 1.000 | bench `workload`, tile fourth route's `signoff` |
+| Bench | every run passes | 10 of 10 runs pass (15,003 cycles) | `make bench` |
+| Mutants caught | 26 of 30, 14 of 20 in control | tile 30 of 30 and 18 of 20, top 28 of 30 and 20 of 20 | `signoff --only mutants` ([doc/verification.rst](doc/verification.rst)) |
+| Coverage | 90% of lines and branches | 100%, 100% | tile fourth route's `signoff` |
+| Clock, tile | 1.176 ns at SS, 35 ps uncertainty, 5% OCV | setup -21.1 ps (stall), hold -12.7 ps at FF (scan) | [runs/tile_route_fourth.rst](runs/tile_route_fourth.rst) |
+| Clock, top | the same | after the tree, on placement parasitics: setup -11.6 ps, hold -7.0 ps at FF | [runs/top_route_first.rst](runs/top_route_first.rst) |
+| Tile size | about 22,000 cells (plan's estimate) | 16,978 synthesized, 16,489 placed, at 24 register-file entries | tile fourth route's `signoff` |
 | Spine size | about 14,000 cells (plan's estimate) | 6,334 synthesized, 9,694 placed, port column included | [runs/sizing.rst](runs/sizing.rst) |
-| Tile utilization | 62% at the final placement | 51.8% at placement, in an outline sized for 62% after the tree and repair | [runs/placement.rst](runs/placement.rst) |
+| Tile utilization | 62% | 62.3% of the final placement | `checks/utilization.tcl`, tile fourth route |
 | Channels | at most 10 um | 2.16 um between tiles, 4.32 um east of the port column | `make check-floorplan-placed` |
-| Layers | tile M1 to M5, top M1 to M7, M8 and M9 for supplies | set in the flow and checked on the placed levels; the tile's first route stays within M5 | `make check-floorplan-placed` |
-| Tile routing | no router marker, DRC or LVS error | 3,050 markers after the first pass, 10 DRC rules, 195 LVS shorts | [runs/tile_route_first.rst](runs/tile_route_first.rst) |
-| Vt mix after the recovery ECO | SLVT at most 25%, RVT at least 35% | no ECO yet; at placement the tile has 14.0% SLVT and 67.8% RVT of cells, the top 9.7% and 35.2% | [runs/placement.rst](runs/placement.rst) |
-| Global route | no overflow | top 794 at placement, all in the spine; tile 0 before repair | [runs/placement.rst](runs/placement.rst) |
-| IR drop | 1% in the tile, 2% at the top | tile 0.18% on its unfinished route; top not measured | [runs/tile_route_first.rst](runs/tile_route_first.rst) |
-| Power | reported at the signed-off period | tile 5.90 mW on the workload at TT (unfinished route) | [runs/tile_route_first.rst](runs/tile_route_first.rst) |
+| Layers | tile M1 to M5, top M1 to M7, M8 and M9 for supplies | tile routed within M5; top set and checked at placement | tile fourth route's `signoff`, `make check-floorplan-placed` |
+| Tile routing | no router marker, DRC or LVS error | 0 markers, DRC and LVS clean | [runs/tile_route_fourth.rst](runs/tile_route_fourth.rst) |
+| Global route | no overflow | tile 0; top 17 in the spine | [runs/top_route_first.rst](runs/top_route_first.rst) |
+| Scan | full scan, chains by location | tile 4 chains of 404 to 406 flip-flops, shift simulation passes on the final netlist; top stitched at placement | `checks/scan_shift` |
+| Vt mix after the recovery ECO | SLVT at most 25%, RVT at least 35% | no ECO yet; the final tile has 14.6% SLVT and 66.5% RVT of cells | `checks/vt_shares.py` |
+| IR drop | 1% in the tile, 2% at the top | tile 0.14%; top not measured (bumps on a 43.2 um pitch, an estimate of 0.85%) | tile fourth route's `signoff` |
+| Power | reported at the signed-off period | tile 5.80 mW on the workload at TT (leakage 0.035 mW) | tile fourth route's `signoff` |
 
 Every figure above comes from the runs recorded in `runs/` (table in
-[runs/index.rst](runs/index.rst)), on the RTL of commit `e792be7` and the
-flow of commit `b476763`.
+[runs/index.rst](runs/index.rst)), on the RTL of commit `b20552a` and the
+flow of commit `d2854b1` (the tile's fourth route, with its hold ECO run without
+repair) and `30ab77c` (the top's tree).
 
 ## Status
+
+RTL freeze: the RTL is frozen at commit `b20552a`. A later RTL change needs a
+reason from a report, a review or a failing test, written in its commit and
+its run record.
 
 Closed:
 - the interface, specification, review table (DR-01 to DR-23) and the
   reference model with its vectors;
 - the RTL of every unit, at full size (sixteen tiles, 24 register-file
-  entries);
-- the self-checking testbench (ten runs) with the sustained workload, mutants
-  and coverage;
+  entries), frozen;
+- the self-checking testbench (ten runs) with the sustained workload,
+  mutants and coverage, all three in CI;
 - constraints of both levels in the modes `func` and `shift`, and the
   sign-off configurations;
-- synthesis, floorplan, power grid and placement of both levels.
+- synthesis, floorplan, power grid, scan stitching and placement of both
+  levels; the tile's clock tree, route, GDS, hand-off views and a whole
+  `signoff` run;
+- the hand-off views from `make views` (so far for the tile) and the
+  `make signoff` target, written but not yet run from a clean checkout.
 
-Open, with the known misses listed in `signoff/pending`:
-- scan stitching, the top's clock tree, a clean route of both levels, GDS
-  and the hand-off views;
-- a passing `signoff run` at each level, `make signoff`, and the top's power
-  and IR drop;
-- the spine's global-route overflow, the tile's 62% utilization at its final
-  placement, and flat timing across the hierarchy;
-- the leakage-recovery ECO and its Vt mix.
+Open, with every known miss and its figure in `signoff/pending`:
+- the tile's scan-enable slew, the `stall` setup miss and the hold misses on
+  scan paths, and a hold ECO that routes only the nets it touches;
+- the top's route (17 overflow in the spine), GDS, views and whole
+  `signoff` run, its IR drop at the chosen bump pitch, and flat timing and
+  the four-state and scan shift simulations on its netlist;
+- a first complete `make signoff` (not yet run), and the leakage-recovery
+  ECO with its Vt mix.
 
 ## Using the repository
 
@@ -71,14 +85,16 @@ is signed off); OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`); Yosys with
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model checks, vectors, bench and mutants under `signoff`, the tile through global placement, early sign-off of both levels, and the floorplan check |
+| `bash .ci/run` | the test command: model checks, vectors, bench, coverage and mutants under `signoff`, the four-state simulation, the tile through global placement, early sign-off of both levels, and the floorplan and scan check |
 | `make bench` | the ten bench runs on the RTL with Verilator |
 | `make vectors` | regenerates the vectors from the model and fails if they differ from `tests/cases` |
-| `make place-tile`, `make place-top` | synthesis, floorplan, power grid and placement of each level into `build/flow` |
-| `make cts-tile`, `make route-tile`, `make final-tile` | the tile's clock tree, route and final stage on a copy of its placement, in `build/backend` |
-| `make check-floorplan`, `make check-floorplan-placed` | hold the tile at global placement (as CI runs it), and both placed levels, to the floorplan and scan targets |
+| `make place-tile`, `make place-top` | synthesis, floorplan, power grid, scan stitching and placement of each level into `build/flow` |
+| `make cts-tile route-tile final-tile eco-tile` | the tile's clock tree, route, final stage and hold ECO, in `build/backend` |
+| `make cts-top route-top final-top` | the same for the top |
+| `make views` | the hand-off views of both levels in `build/views/LEVEL`: LEF, Liberty at slow, typical and fast, netlist, SPEF, SDC of each mode, GDS |
 | `make checks` | the project's own checks beside `signoff`: four-state simulation, scan shift, utilization, Vt shares, flat timing |
-| `signoff run signoff/vpu_top.toml` | sign-off of the top (and `signoff/vpu_tile.toml` for the tile) |
+| `make signoff` | every level from a clean checkout to GDS and views, `signoff run` on each, the own checks, and one summary in `build/signoff/summary.txt` (hours; outside CI) |
+| `make clock-report-top` | clock latency and skew across the top and the tiles |
 
 `build/` holds every generated file and is never committed.
 
