@@ -1,6 +1,7 @@
 # Picture of a routed level from its GDS, run as
-#   klayout -zz -r gds_image.py -rd gds=FILE -rd out=PNG -rd width=PIXELS
-# Only the routing layers are shown, M2 to M9, each in its own colour.
+#   klayout -zz -r gds_image.py -rd gds=FILE -rd out=PNG -rd width=PIXELS [-rd layers=20,30]
+# Only routing layers are shown, M2 to M9 or the GDS layers listed, each in
+# its own colour.
 import pya
 
 metals = {
@@ -20,7 +21,9 @@ view.set_config("grid-visible", "false")
 view.load_layout(gds, False)
 view.max_hier()
 view.clear_layers()
-for layer, colour in metals.items():
+shown = [int(number) for number in layers.split(",")] if "layers" in globals() else list(metals)
+for layer in shown:
+    colour = metals[layer]
     properties = pya.LayerPropertiesNode()
     properties.source = f"{layer}/0@1"
     properties.fill_color = colour

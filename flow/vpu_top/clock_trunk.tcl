@@ -32,11 +32,13 @@ proc clock_net {name} {
   return $net
 }
 
-# A buffer of MASTER named NAME at X, Y (um), from net IN to a new net OUT
+# A buffer of MASTER named NAME at X, Y (um), from net IN to a new net
+# OUT_net. A net must not share its driver's name: the netlist would then
+# declare a wire and a cell of one name, which Verilog readers refuse.
 proc clock_buffer {master name x y in out} {
   set inst [odb::dbInst_create $::block $master $name]
   [$inst findITerm A] connect $in
-  set net [clock_net $out]
+  set net [clock_net ${out}_net]
   [$inst findITerm Y] connect $net
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
   $inst setPlacementStatus PLACED

@@ -38,10 +38,10 @@ proc driver_of {net} {
 }
 
 # A driver named NAME that takes over the loads LOADS of NET, on a new net
-# of the same name
+# NAME_net (a wire and a cell of one name would break the netlist)
 proc split_net {net loads name} {
   set inst [odb::dbInst_create $::block $::driver_master $name]
-  set wire [odb::dbNet_create $::block $name]
+  set wire [odb::dbNet_create $::block ${name}_net]
   [$inst findITerm A] connect $net
   [$inst findITerm Y] connect $wire
   foreach iterm $loads {
