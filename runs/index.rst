@@ -150,6 +150,16 @@ area the standard-cell area in um2 without taps and fill.
      -
      -
      - ``top_route_first.rst``
+   * - top, route trial with overflow allowed, whole sign-off run
+     - top
+     - detailed route, four passes; GDS
+     - -0.096
+     - -3.39
+     -
+     - 1,617
+     - 220
+     -
+     - ``top_route_first.rst``
 
 Records that decided something without a layout: ``sizing.rst`` (cell
 counts and the register-file depth) and ``bench.rst`` (throughput window and

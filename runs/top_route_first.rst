@@ -124,15 +124,56 @@ first with a limit of 40%.
      - 9,694
      - 9,172
 
+Route trial and first whole run
+-------------------------------
+
+To see every sign-off check once on a real top layout, the same tree was
+routed as a trial (``make route-top final-top ROUTE_ALLOW_CONGESTION=1
+ROUTE_END_ITERATION=3``, on the database of this tree, with the placed tile
+views and the tile's insertion taken as 0). Global route stopped its
+rip-up after two rounds and kept 1,617 of overflow. The flow's incremental
+global routes after power recovery also had to accept overflow
+(``flow/route_trial.tcl``), and antenna repair was skipped, because it
+stopped the stage with ``EST-0005``. The detailed router went from 10,486
+markers to 2,350, 1,928 and 220 in four passes, and the final stage merged
+the tile's GDS into the top's (``vpu_top_route.png``).
+
+The whole ``signoff run signoff/vpu_top.toml`` stopped in every check that
+reads the routed netlist::
+
+    ERROR: Cannot add cell `\clk_repeat_1' because a signal with the same name was already created
+
+The trunk and the mantissa drivers named each new net after the cell that
+drives it, so the netlist declares a wire and a cell of one name. The same
+names cost 1,104 nets their parasitics (``mantissa_load_37`` and others),
+and the views stopped on them (``FLW-0932``, 2,188 drivers). New nets now
+take a ``_net`` suffix. The checks that could run read:
+
+.. list-table:: First whole run of the top (route trial)
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - setup at SS
+     - -96 ps, ``loop_mask[1]`` of lane 8 into the spine's reduction (125 endpoints), with the tile's routed views against a trunk balanced for no tile insertion
+   * - slew
+     - 138 pins over 0.32 ns at SS (worst 0.49 ns on a placement buffer), port column SI pins at TT and FF
+   * - clock-pin slew at TT
+     - 77 ps against 60 ps, port column registers under their ICGx4 gates
+   * - routing
+     - the trial's markers in the spine (end-of-line keep-out, cut spacing), at x = 216 and 275 um
+   * - bench, coverage, design
+     - pass
+
 Left open
 ---------
 
-Detailed route and the final stage were not run, and nothing here has been
-judged by ``signoff``. The next placement should give the wires of the
-farthest lanes stronger drivers and keep the mantissa wires out of the
-spine's two busy columns, or grow the spine by four rows (1.08 um, about 50
-horizontal tracks). The flow view (``scan_en`` free) misses by 63 ps on
-``scan_en`` into the tiles. The sign-off view figures come from one corner
-a session on placement parasitics, with the tree builder's clock wire
-estimate. The routed mantissa slew, the equivalence of the copied clock
-gates and the top's IR drop are unchecked.
+The next top run carries the net names, balances the trunk against the
+routed tile's views (``TILE_VIEWS=build/views/vpu_tile``,
+``TILE_CLOCK_INSERTION`` empty), and needs the spine fixed before its
+route: stronger drivers for the farthest lanes' mantissa wires and either
+keeping them out of the spine's two busy columns or four more rows of
+spine (1.08 um, about 50 horizontal tracks). The port column's gates need
+a smaller load each or a buffer level for the clock-pin slew. The
+equivalence of the copied clock gates, the top's IR drop at the chosen
+bump pitch and flat timing across the levels are still unchecked.

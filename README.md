@@ -16,9 +16,10 @@ chains. The tile is routed clean to a GDS at 62.3% utilization and has a
 whole `signoff run`, which fails on 25 scan-enable slew pins, -21 ps of
 setup on `stall` and -13 ps of hold on scan paths
 ([runs/tile_route_fourth.rst](runs/tile_route_fourth.rst)). The top has its
-clock trunk and a global route that still overflows by 17 in the spine
-([runs/top_route_first.rst](runs/top_route_first.rst)); it has no GDS and no
-whole `signoff` run yet. The leakage-recovery ECO has not started.
+clock trunk, a global route that still overflows by 17 in the spine, and a
+route trial with the overflow allowed that reached a GDS and a first whole
+`signoff` run, which stops in every netlist check on clashing net names
+([runs/top_route_first.rst](runs/top_route_first.rst)). The leakage-recovery ECO has not started.
 
 ## Targets and measured results
 
@@ -71,9 +72,10 @@ Closed:
 Open, with every known miss and its figure in `signoff/pending`:
 - the tile's scan-enable slew, the `stall` setup miss and the hold misses on
   scan paths, and a hold ECO that routes only the nets it touches;
-- the top's route (17 overflow in the spine), GDS, views and whole
-  `signoff` run, its IR drop at the chosen bump pitch, and flat timing and
-  the four-state and scan shift simulations on its netlist;
+- the top's route (17 overflow in the spine), a clean GDS, its views and a
+  whole `signoff` run that reads its netlist (the trunk's net names are
+  fixed for the next run), its IR drop at the chosen bump pitch, and flat
+  timing and the four-state and scan shift simulations on its netlist;
 - a first complete `make signoff` (not yet run), and the leakage-recovery
   ECO with its Vt mix.
 
