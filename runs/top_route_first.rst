@@ -162,7 +162,11 @@ take a ``_net`` suffix. The checks that could run read:
      - 77 ps against 60 ps, port column registers under their ICGx4 gates
    * - routing
      - the trial's markers in the spine (end-of-line keep-out, cut spacing), at x = 216 and 275 um
-   * - bench, coverage, design
+   * - LVS (metal traced to the cells' pins)
+     - 21 shorts, VDD and VSS among them
+   * - DRC
+     - seven rules that stock blocks do not break, 40 markers in all, in the spine at x = 216 and 276 um (M4.AUX.3 14, M4.S.2 10, M4.S.1 8), after 48 minutes of the deck
+   * - bench, coverage, design, mutants
      - pass
 
 Left open
