@@ -524,7 +524,7 @@ across the spine.
      - As placed
    * - tile outline (die)
      - about 50 x 102 um (5,100 um2)
-     - 46.224 x 92.34 um (4,268 um2)
+     - 46.224 x 82.62 um (3,819 um2)
    * - channels between tiles
      - 2 to 4 um, no cells (the specification allows 10 um)
      - 2.16 um, and 4.32 um east of the column
@@ -536,10 +536,11 @@ across the spine.
      - 21.6 um
    * - die
      - about 430 x 220 um
-     - 396.198 x 207.36 um
+     - 396.198 x 187.92 um
 
-The tile outline follows the derivation below from the scan netlist at 24
-entries (``runs/sizing.rst``). The spine grew from 16 to 21.6 um to clear
+The tile outline first followed the derivation below from the scan netlist
+at 24 entries (``runs/sizing.rst``). That tile routed at 55.4%, so the core
+was cut to the routed cell area over 0.62 (``runs/tile_route_second.rst``). The spine grew from 16 to 21.6 um to clear
 global-route overflow at placement (``runs/placement.rst``).
 
 Inside the tile the data flow runs from the spine edge outward and back. The
@@ -711,7 +712,10 @@ outline is derived. The first synthesis gave smaller figures, so the same
 derivation was repeated with them: a scan netlist of 2,214.0 um2 at 24
 entries gives 2,214.0 x 1.15 / 0.62 = 4,107 um2 of core, 45.360 x 90.72 um
 at about 1:2, and a die of 46.224 x 92.34 um with the ring and the pin
-strip (``runs/sizing.rst``).
+strip (``runs/sizing.rst``). The tree and repair added less than the 15%
+allowed, and the first routed tile held 2,280 um2 of cells, 55.4% of that
+core. The core is now that area over 0.62, 45.36 x 81.0 um (300 rows), and
+the die 46.224 x 82.62 um. The fourth route reads 62.3% there.
 
 Tile outline
 ~~~~~~~~~~~~
