@@ -157,36 +157,39 @@ keep these rules, which *Bokhtar-VPU interface* states in full:
 Hand-off views
 --------------
 
-The Makefile builds the views below from a clean checkout. None is built
-yet. GDS, netlists and SPEF are not committed to the repository, so they are
-rebuilt for each delivery.
+The Makefile builds the views below from a clean checkout into
+``build/views/LEVEL`` (``make views``, or ``make views-tile`` and ``make
+views-top``). GDS, netlists and SPEF are not committed to the repository,
+so they are rebuilt for each delivery. Each Liberty view is written in a
+session of its own corner, from the SDC without ``set_driving_cell``, with
+that corner's parasitics read from the routed SPEF.
 
 .. list-table:: Views
    :header-rows: 1
 
    * - View
-     - Levels
+     - File
      - State
    * - GDS
-     - tile and top
-     - planned
+     - ``vpu_tile.gds``, ``vpu_top.gds``
+     - tile built from its fourth route; the top's only from a route trial
    * - LEF abstract
-     - tile and top
-     - planned
-   * - Liberty, one for each corner (SS, TT, FF)
-     - tile and top
-     - planned
+     - ``vpu_tile.lef``, ``vpu_top.lef``
+     - tile built
+   * - Liberty at SS, TT and FF
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - tile built
    * - gate-level netlist
-     - tile and top
-     - planned
-   * - SPEF of the final layout, at maximum and minimum RC
-     - tile and top
-     - planned
+     - ``LEVEL.v``
+     - tile built
+   * - SPEF of the final layout
+     - ``LEVEL.spef`` (one rule set serves every corner on this kit)
+     - tile built
    * - SDC, for the ``func`` and ``shift`` modes
-     - tile and top
-     - planned
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - tile built
    * - leakage at TT and Vt shares, before and after the recovery ECO
-     - tile and top
+     - ``runs/``
      - planned
 
 The views of record are those of the recovery ECO database, which is the one
