@@ -87,26 +87,31 @@ $(backend_tile)/final.done: $(backend_tile)/final.sum
 	cp $< $@
 final-tile: $(backend_tile)/final.done
 
-# Hold repair by ECO on the routed tile (flow/eco_hold.tcl), into the eco
-# variant, whose final stage writes the database, SPEF and GDS that the
-# views and sign-off read
-# ECO_HOLD_REPAIR=0 runs the stage without the repair, for its renaming
-# and final stage alone: its router pass reroutes every net, not only the
-# touched ones (runs/tile_route_fourth.rst).
+# Slew, setup and hold repair by ECO on the routed tile (flow/eco_repair.tcl),
+# into the eco variant, whose final stage writes the database, SPEF and GDS
+# that the views and sign-off read. ECO_REPAIR=0 runs the stage without the
+# repair, for its renaming and final stage alone.
 ECO_HOLD_MARGIN ?= 10
-ECO_HOLD_REPAIR ?= 1
+ECO_SETUP_MARGIN ?= 10
+ECO_REPAIR ?= 1
+# clock gates that the ECO clocks one buffer later (flow/eco_repair.tcl)
+ECO_LATE_GATES ?= u_vrf.g_entry*u_icg
+ECO_LATE_CELL ?= BUFx4_ASAP7_75t_R
 backend_tile_eco := $(backend)/vpu_tile/results/asap7/vpu_tile/eco
 
-$(backend_tile)/eco.sum: flow/eco_hold.tcl FORCE | $(backend_tile)/final.done
-	$(call checksum,$(ECO_HOLD_MARGIN) $(ECO_HOLD_REPAIR),$(backend_tile)/final.done)
+$(backend_tile)/eco.sum: flow/eco_repair.tcl FORCE | $(backend_tile)/final.done
+	$(call checksum,$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_REPAIR) $(ECO_LATE_GATES) $(ECO_LATE_CELL),\
+		$(backend_tile)/final.done)
 $(backend_tile)/eco.done: $(backend_tile)/eco.sum
 	rm -rf $(backend_tile_eco)
 	mkdir -p $(backend_tile_eco)
 	cp $(backend_tile_results)/6_final.odb $(backend_tile_eco)/6_eco_input.odb
 	cp $(backend_tile_results)/6_final.sdc $(backend_tile_eco)/6_eco_input.sdc
 	cp $(backend_tile_results)/6_final.spef $(backend_tile_eco)/6_eco_input.spef
-	$(call backend_orfs,vpu_tile,$(TILE_SDC)) FLOW_VARIANT=eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_REPAIR=$(ECO_HOLD_REPAIR) \
-		run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco
+	$(call backend_orfs,vpu_tile,$(TILE_SDC)) FLOW_VARIANT=eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REPAIR=$(ECO_REPAIR) \
+		ECO_LATE_GATES='$(ECO_LATE_GATES)' ECO_LATE_CELL=$(ECO_LATE_CELL) \
+		run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco
 	cp $(backend_tile_eco)/6_1_fill.sdc $(backend_tile_eco)/5_route.sdc
 	$(call backend_orfs,vpu_tile,$(TILE_SDC)) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 	cp $< $@
@@ -135,7 +140,7 @@ $(backend_top)/import.done: $(backend_top)/import.sum
 
 $(backend_top)/cts.sum: $(top_flow) $(backend_cts_flow) $(backend_top_cts_flow) $(TOP_SDC) FORCE \
 		| $(backend_top)/import.done
-	$(call checksum,$(dont_use) $(backend_settings) $(backend_top_settings),$(backend_top)/import.done)
+	$(call checksum,$(dont_use) $(backend_settings) $(backend_top_settings) TILE_CLOCK_INSERTION=$(TILE_CLOCK_INSERTION),$(backend_top)/import.done)
 $(backend_top)/cts.done: $(backend_top)/cts.sum
 	$(call backend_cts,vpu_top,$(TOP_SDC)) $(backend_top_settings)
 	cp $< $@

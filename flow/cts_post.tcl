@@ -15,11 +15,6 @@ estimate_parasitics -placement
 
 set_dont_use $::env(DONT_USE_CELLS)
 
-# The sized gates load scan_en and the enables more than the placement's
-# repair saw (the tile's fourth run had 25 SE pins over the slew limit at
-# SS), so slew and capacitance are repaired again first.
-repair_design_helper
-
 # Setup is repaired with scan_en held low, as sign-off times the functional
 # mode, so that the flow spends nothing on scan_en at the functional period.
 # Hold is repaired with scan_en free, which covers the shift paths too.

@@ -140,6 +140,16 @@ area the standard-cell area in um2 without taps and fill.
      - 0
      - 2,269
      - ``tile_route_fourth.rst``
+   * - tile, slew, setup and hold ECO on the fourth route, whole sign-off run
+     - tile
+     - ECO, detailed route; GDS
+     - -0.001
+     - -0.001
+     - +0.003
+     - 0
+     - 0
+     - 2,284
+     - ``tile_eco_first.rst``
    * - top, trunk and spine mantissa drivers
      - top
      - global route, stopped (GRT-0116)
