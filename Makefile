@@ -139,9 +139,18 @@ synth-top: $(top)/synth.done
 
 top_flow := flow/asap7.mk flow/vpu_top/config.mk flow/lib.tcl
 
+# The top reads the tile views that TILE_VIEWS names: by default the routed
+# tile's hand-off views, which make views-tile writes first. A trial on the
+# placed tile's abstract sets TILE_VIEWS to $(tile_results) and
+# TILE_CLOCK_INSERTION=0 (flow/vpu_top/config.mk).
+VIEWS_HOME ?= build/views
+TILE_VIEWS ?= $(CURDIR)/$(VIEWS_HOME)/vpu_tile
+top_tile_views := $(addprefix $(TILE_VIEWS)/vpu_tile,.lef _slow.lib _fast.lib)
+top_tile_ready := $(if $(filter $(abspath $(TILE_VIEWS)),$(abspath $(VIEWS_HOME)/vpu_tile)),views-tile,$(tile)/abstract.done)
+
 $(top)/floorplan.sum: $(top_flow) flow/scan_swap.tcl flow/vpu_top/floorplan.tcl flow/vpu_top/tapcell.tcl \
-		flow/vpu_top/pdn.tcl $(TOP_SDC) FORCE | $(top)/synth.done $(tile)/abstract.done
-	$(call checksum,$(dont_use),$(top_results)/1_2_yosys.v $(tile)/abstract.done)
+		flow/vpu_top/pdn.tcl $(TOP_SDC) FORCE | $(top)/synth.done $(top_tile_ready)
+	$(call checksum,$(dont_use),$(top_results)/1_2_yosys.v $(top_tile_views))
 $(top)/floorplan.done: $(top)/floorplan.sum
 	cp $(TOP_SDC) $(top_results)/1_2_yosys.sdc
 	$(call orfs,vpu_top,$(TOP_SDC)) do-1_synth do-floorplan

@@ -609,19 +609,24 @@ gate drives its branch's first fanout itself (``flow/direct_gates.tcl``).
 All branches lose about one buffer delay together, so the registers stay
 balanced among themselves, and the SDC, read again after this step, counts
 the port budgets from their new mean arrival. In the tile this moved the
-worst gate check by about 50 ps.
+worst gate check by about 50 ps. The tile's ECO then puts one ``BUFx4``
+in front of each register-file entry gate (``flow/eco_repair.tcl``). The
+entries' read paths have over 600 ps to spare, and ``stall`` reaches those
+gates over the tile's longest wires. Their 768 registers are half of the
+tile's, so the mean arrival moves with them and the gain is about half the
+buffer's delay.
 
-.. list-table:: Tile clock tree (fourth route, sign-off figures)
+.. list-table:: Tile clock tree (sign-off figures after the tile's ECO, ``runs/tile_eco_first.rst``)
    :header-rows: 1
 
    * - Figure
      - Value
    * - mean clock arrival at the registers
-     - 193 ps at SS, 142 ps at TT, 114 ps at FF
+     - 206 ps at SS, 150 ps at TT, 120 ps at FF
    * - skew between registers
-     - 72 ps
+     - 95 ps, with the entry registers one buffer later
    * - skew of port registers from the mean
-     - 26 ps (the limit is 30 ps)
+     - 29.8 ps (the limit is 30 ps)
    * - clock-pin slew at TT
      - 33 ps (the limit is 60 ps)
 

@@ -11,9 +11,11 @@ export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 export SDC_FILE ?= $(abspath $(flow_dir)/../constraints/vpu_top_func.sdc)
 export SYNTH_BLACKBOXES = vpu_tile
 
-# lane tile views, written by make abstract-tile; the routed tile's views
-# replace them by setting TILE_VIEWS alone
-export TILE_VIEWS ?= $(abspath $(flow_dir)/../build/flow/vpu_tile/results/asap7/vpu_tile/base)
+# lane tile views: the routed tile's hand-off views (make views-tile). A
+# trial before the tile is routed may read the placed tile's abstract
+# (make abstract-tile) with TILE_VIEWS set to build/flow/vpu_tile's results
+# and TILE_CLOCK_INSERTION=0.
+export TILE_VIEWS ?= $(abspath $(flow_dir)/../build/views/vpu_tile)
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/vpu_tile.lef
 export ADDITIONAL_SLOW_LIBS = $(TILE_VIEWS)/vpu_tile_slow.lib
 export ADDITIONAL_FAST_LIBS = $(TILE_VIEWS)/vpu_tile_fast.lib
@@ -44,6 +46,8 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # repeaters, which could only stand in the spine (mantissa_drivers.tcl).
 export PRE_GLOBAL_PLACE_TCL = $(block_dir)/mantissa_drivers.tcl
 export MANTISSA_DRIVER_CELL = BUFx6f_ASAP7_75t_L
+export MANTISSA_FAR_DRIVER_CELL = BUFx12f_ASAP7_75t_L
+export MANTISSA_FAR_X = 250
 export POST_GLOBAL_PLACE_TCL = $(block_dir)/place_post.tcl
 export POST_RESIZE_TCL = $(flow_dir)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(flow_dir)/place_repair.tcl
@@ -53,18 +57,22 @@ export SKIP_REPORT_METRICS = 1
 # clock tree
 # A trunk of our own along the spine with a tap for each tile pair
 # (clock_trunk.tcl), balanced against the tile's insertion delay after the
-# tree is built (cts_post.tcl). The placed tile's views time its ports with
-# an ideal clock, and their clock-tree arcs (15 and 720 ps at SS) describe
-# its unbuffered clock net, so the top balances against 0 ps. With views
-# of a tile that has its tree, leave TILE_CLOCK_INSERTION empty and the
-# midpoint of their arcs is taken.
-export TILE_CLOCK_INSERTION ?= 0
+# tree is built (cts_post.tcl): the midpoint of the clock-tree arcs of the
+# routed tile's view (about 180 ps at SS). The placed tile's abstract
+# describes an unbuffered clock net (15 and 720 ps), so a trial on it sets
+# TILE_CLOCK_INSERTION=0.
+export TILE_CLOCK_INSERTION ?=
+# useful skew: the tiles' registers this many ps (SS) after the spine's
+export TILE_CLOCK_LATE = 40
 export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_L
 export CLOCK_TRUNK_SPACING = 100
 export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 export CLOCK_GATE_DIRECT_CELL = ICGx4_ASAP7_75t_L
-export CLOCK_GATE_DIRECT_MAX = 48
-export CLOCK_GATE_DIRECT_SPAN = 20
+# A gate drives at most 24 registers within 12 um: with 48 within 20 um,
+# the port column's registers had 77 ps of clock slew at TT against the
+# specification's 60 ps (runs/top_route_first.rst).
+export CLOCK_GATE_DIRECT_MAX = 24
+export CLOCK_GATE_DIRECT_SPAN = 12
 export CTS_CLUSTER_SIZE = 10
 export CTS_CLUSTER_DIAMETER = 20
 

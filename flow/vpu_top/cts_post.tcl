@@ -85,14 +85,22 @@ proc side_latency {side} {
   lassign $side driver kind pins
   set latency [late_arrival $pins]
   if {$kind eq "tile"} {
-    set latency [expr {$latency + $::insertion}]
+    set latency [expr {$latency + $::insertion - $::tile_late}]
   }
   return $latency
 }
 
-# Every side is brought up to the latest one.
+# Every side is brought up to the latest one, the tiles' registers
+# TILE_CLOCK_LATE ps later than the spine's. stall reaches every tile's
+# clock-gate enables from the east edge in one cycle, and the trial tree
+# on the routed tile's views missed it by up to 66 ps at the western tiles
+# while the tiles' outputs into the spine had 55 ps or more to spare
+# (runs/top_route_second.rst).
+global tile_late
+set tile_late [expr {[info exists ::env(TILE_CLOCK_LATE)] && $::env(TILE_CLOCK_LATE) ne "" ? $::env(TILE_CLOCK_LATE) : 0}]
 set report [open $::env(REPORTS_DIR)/4_cts_trunk.rpt w]
 puts $report [format "tile insertion delay %.1f ps (slow corner, late)" $insertion]
+puts $report [format "tiles clocked %.1f ps after the spine; tile sides below are shown less that" $tile_late]
 set target 0
 dict for {name side} $sides {
   set target [expr {max($target, [side_latency $side])}]
@@ -107,7 +115,7 @@ dict for {name side} $sides {
   set count 0
   while {$target - $latency > $step / 2.0 && $count < 40} {
     insert_buffer -buffer_cell $delay_cell -load_pins $driver \
-      -buffer_name clk_delay_${name}_$count -net_name clk_delay_${name}_$count
+      -buffer_name clk_delay_${name}_$count -net_name clk_delay_${name}_${count}_net
     estimate_parasitics -placement
     incr count
     set previous $latency

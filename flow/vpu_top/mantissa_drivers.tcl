@@ -7,12 +7,21 @@
 # (dont_touch). Repeaters could only stand in the spine, and then the
 # 1,024 wires would run along the spine too: on the earlier placement they
 # were 639 of the 1,201 nets within the spine at x = 150 um. Each path has
-# a whole cycle, so only the slew at the far end counts.
-global block driver_master port_group
+# a whole cycle, so only the slew at the far end counts. A wire whose tile
+# pin lies east of MANTISSA_FAR_X (um; the column is on the west edge) gets
+# the stronger MANTISSA_FAR_DRIVER_CELL: with BUFx6f, the wires of lanes 7
+# and 15 reached 320 to 374 ps of slew at SS on an all-M6 estimate. The
+# column's registers are not placed yet, so the pin's x stands for the
+# wire's length.
+global block driver_master far_master port_group
 set block [ord::get_db_block]
 set driver_master [[ord::get_db] findMaster $::env(MANTISSA_DRIVER_CELL)]
 if {$driver_master eq "NULL"} {
   utl::error FLW 990 "No cell $::env(MANTISSA_DRIVER_CELL)."
+}
+set far_master [[ord::get_db] findMaster $::env(MANTISSA_FAR_DRIVER_CELL)]
+if {$far_master eq "NULL"} {
+  utl::error FLW 995 "No cell $::env(MANTISSA_FAR_DRIVER_CELL)."
 }
 set port_group [$block findGroup port_column]
 if {$port_group eq "NULL"} {
@@ -37,10 +46,21 @@ proc driver_of {net} {
   return "NULL"
 }
 
+# x of an iterm in um
+proc pin_x {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [ord::dbu_to_microns $x]
+}
+
 # A driver named NAME that takes over the loads LOADS of NET, on a new net
-# NAME_net (a wire and a cell of one name would break the netlist)
-proc split_net {net loads name} {
-  set inst [odb::dbInst_create $::block $::driver_master $name]
+# NAME_net (a wire and a cell of one name would break the netlist). The
+# tile pin's x in um, PIN_X, chooses the driver cell.
+proc split_net {net loads name pin_x} {
+  set master [expr {$pin_x > $::env(MANTISSA_FAR_X) ? $::far_master : $::driver_master}]
+  if {$master eq $::far_master} {
+    incr ::far_drivers
+  }
+  set inst [odb::dbInst_create $::block $master $name]
   set wire [odb::dbNet_create $::block ${name}_net]
   [$inst findITerm A] connect $net
   [$inst findITerm Y] connect $wire
@@ -58,6 +78,7 @@ proc split_net {net loads name} {
 
 set loads_split 0
 set stores_split 0
+set ::far_drivers 0
 foreach tile [$block getInsts] {
   if {[[$tile getMaster] getName] ne "vpu_tile"} {
     continue
@@ -84,7 +105,7 @@ foreach tile [$block getInsts] {
         utl::warn FLW 992 "[$tile getName]/$pin is not fed from the port column."
         continue
       }
-      set driver [split_net $long [list $input] mantissa_load_$loads_split]
+      set driver [split_net $long [list $input] mantissa_load_$loads_split [pin_x $iterm]]
       $port_group addInst $driver
       incr loads_split
     }
@@ -97,9 +118,10 @@ foreach tile [$block getInsts] {
           lappend loads $load
         }
       }
-      split_net $net $loads mantissa_store_$stores_split
+      split_net $net $loads mantissa_store_$stores_split [pin_x $iterm]
       incr stores_split
     }
   }
 }
-utl::info FLW 993 "Mantissa wires with a driver at each end: $loads_split loads, $stores_split stores."
+utl::info FLW 993 "Mantissa wires with a driver at each end: $loads_split loads, $stores_split stores,\
+  $::far_drivers of them to tile pins east of $::env(MANTISSA_FAR_X) um with $::env(MANTISSA_FAR_DRIVER_CELL)."

@@ -1,0 +1,59 @@
+Top on the routed tile's views
+==============================
+
+The top now reads the routed tile's hand-off views (``build/views/vpu_tile``)
+and balances its trunk against their clock-tree arcs (179.4 ps at SS, the
+midpoint of the early and late arcs). The trunk's and the mantissa drivers'
+nets carry a ``_net`` suffix. Lanes 5 to 7 and 13 to 15 get BUFx12f at
+both ends of their mantissa wires (384 drivers), and a port-column clock
+gate drives at most 24 registers within 12 um, for the clock-pin slew.
+
+Trial with four more spine rows
+-------------------------------
+
+We first placed the top with the spine four rows taller (22.68 um) on the
+tile's views before its ECO, and took it through the tree and global
+route on seven cores.
+
+After the tree, on placement parasitics at SS, setup was -68.7 ps on
+``stall`` into the western tiles' ``stall`` pins and -42 ps into the port
+column's gate enables. Every other tile input had over 250 ps to spare, the
+tiles' outputs into the spine 55 ps or more (``scan_out``, then
+``loop_mask`` at 83.6 ps), and hold into the tiles 36 ps at FF::
+
+    640.00 1155.02 v input external delay           (reference register at 515 ps)
+     20.68 1182.81 v input635/Y (BUFx12f_ASAP7_75t_SL)
+     ...   five more BUFx12f along the spine
+     16.87 1415.89 v g_lane[8].u_tile/stall (vpu_tile)
+           1483.47 ^ g_lane[8].u_tile/clk (vpu_tile)
+    -99.07 1349.40   library setup time
+                                -66.49   slack (VIOLATED)
+
+The tile's clock pins are clocked 208 ps before the register that the
+port budgets count from, and its view asks for ``stall`` 99 ps before
+that. The column's gate enables fan out to 67 band copies over the
+column's height, 160 ps after their last gate. Both paths are on estimated
+wires (32 ohm/um, against 12 on M6).
+
+Global route overflowed by 1,039, 596, 186, 70, 23 and 19 after 5 to 30
+rounds of rip-up and ended after 75 minutes with::
+
+    Total          3734914        964238           25.82%             3 /  0 / 23
+
+(M2 7, M4 12, M6 4), one track over in each gcell, at x = 108 to 127 um
+and 177 um in the spine. The report names the mantissa wires of lanes 5 to
+7 and 13 to 15 and the lanes' loop and packing masks there. The earlier
+run, with the spine four rows lower, had ended at 17.
+
+Changes for the run
+-------------------
+
+- The spine is back at 21.6 um, since the four rows bought nothing.
+- Within the spine, global route cuts M2 by 0.25 and M4 and M6 by 0.08 in
+  place of 0.35 and 0.15 (``flow/vpu_top/route_layers.tcl``). The stage
+  accepts what overflow is left after thirty rounds and leaves it to the
+  detailed router, without antenna repair, which needs a global route
+  without overflow.
+- The tiles are clocked 40 ps after the spine (``TILE_CLOCK_LATE``), which
+  gives ``stall`` into the tiles that much and takes it from the tiles'
+  outputs into the spine.

@@ -91,7 +91,7 @@ is signed off); OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`); Yosys with
 | `make bench` | the ten bench runs on the RTL with Verilator |
 | `make vectors` | regenerates the vectors from the model and fails if they differ from `tests/cases` |
 | `make place-tile`, `make place-top` | synthesis, floorplan, power grid, scan stitching and placement of each level into `build/flow` |
-| `make cts-tile route-tile final-tile eco-tile` | the tile's clock tree, route, final stage and hold ECO, in `build/backend` |
+| `make cts-tile route-tile final-tile eco-tile` | the tile's clock tree, route, final stage and its slew, setup and hold ECO, in `build/backend` |
 | `make cts-top route-top final-top` | the same for the top |
 | `make views` | the hand-off views of both levels in `build/views/LEVEL`: LEF, Liberty at slow, typical and fast, netlist, SPEF, SDC of each mode, GDS |
 | `make checks` | the project's own checks beside `signoff`: four-state simulation, scan shift, utilization, Vt shares, flat timing |
