@@ -76,28 +76,71 @@ set ::SIGNOFF_MODE $mode
 read_sdc $sdc
 
 # A SPEF whose names miss the netlist leaves nets unannotated, with warnings
-# only. Unread inputs (reserved op_data bits) have no wire and may stay so.
+# only. A driver without loads (unread op_data bits, clock tree dummy loads)
+# has no wire and may stay so. Loads are counted across the tile boundary and
+# include output ports, so a net that ends at a tile pin or a port is judged
+# by what it really drives.
+proc load_count {pin} {
+  set count 0
+  set iter [$pin connected_pin_iterator]
+  while {[$iter has_next]} {
+    if {[[$iter next] is_load]} {
+      incr count
+    }
+  }
+  $iter finish
+  return $count
+}
+
 if {!$no_spef} {
   sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated_count]
+      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial_count]} {
+    stop "no annotation counts from report_parasitic_annotation"
+  }
+
   set unannotated {}
+  set partial {}
+  set loadless 0
+  set section ""
   foreach line [split $annotation "\n"] {
-    set name [string trim $line]
-    if {$name eq "" || [string match Found* $name]} {
+    if {[regexp {^Found \d+ (partially )?unannotated} $line -> partially]} {
+      set section [expr {$partially eq "" ? "whole" : "partial"}]
       continue
     }
-    if {[get_ports -quiet $name] ne ""} {
-      set net [get_nets -quiet $name]
+    set name [string trim $line]
+    if {$name eq "" || $section eq ""} {
+      continue
+    }
+
+    # partially annotated drivers, each followed by its loads indented twice
+    if {$section eq "partial"} {
+      if {![string match "  *" $line]} {
+        lappend partial $name
+      }
+      continue
+    }
+
+    set port [get_ports -quiet $name]
+    if {$port ne ""} {
+      set pin [sta::get_port_pin [lindex $port 0]]
     } else {
-      set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+      set pin [lindex [get_pins -quiet $name] 0]
     }
-    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-    if {$net eq "" || [llength $loads] > 0} {
+    if {$pin eq "" || [load_count $pin] > 0} {
       lappend unannotated $name
+    } else {
+      incr loadless
     }
   }
-  if {![regexp {Found 0 partially unannotated} $annotation] || [llength $unannotated] > 0} {
-    stop "nets without parasitics: [lrange $unannotated 0 9] ([llength $unannotated] in all)"
+
+  if {[llength $unannotated] + $loadless != $unannotated_count || [llength $partial] != $partial_count} {
+    stop "annotation report lists [expr {[llength $unannotated] + $loadless}] unannotated and [llength $partial] partially annotated drivers, counts say $unannotated_count and $partial_count"
   }
+  if {[llength $unannotated] > 0 || [llength $partial] > 0} {
+    stop "nets without parasitics: [lrange [concat $unannotated $partial] 0 9] ([llength $unannotated] unannotated drivers with loads, [llength $partial] partially annotated)"
+  }
+  append wires ", $loadless drivers without loads unannotated"
 }
 
 set out_dir $root/build/checks/flat_timing
