@@ -172,7 +172,7 @@ that corner's parasitics read from the routed SPEF.
      - State
    * - GDS
      - ``vpu_tile.gds``, ``vpu_top.gds``
-     - tile built from its fourth route; the top's only from a route trial
+     - tile built from its ECO on the fourth route; the top's not yet from its final route
    * - LEF abstract
      - ``vpu_tile.lef``, ``vpu_top.lef``
      - tile built

@@ -170,6 +170,26 @@ area the standard-cell area in um2 without taps and fill.
      - 220
      -
      - ``top_route_first.rst``
+   * - top, trial on the tile's views before its ECO, spine four rows taller
+     - top
+     - global route, stopped (GRT-0116)
+     - -0.069
+     -
+     - +0.010
+     - 23
+     -
+     -
+     - ``top_route_second.rst``
+   * - top on the tile's final views, tiles clocked 40 ps late
+     - top
+     - global route with overflow allowed; detailed route
+     - -0.034
+     -
+     - +0.009
+     - 144
+     - 18,342 after the first pass
+     -
+     - ``top_route_second.rst``
 
 Records that decided something without a layout: ``sizing.rst`` (cell
 counts and the register-file depth) and ``bench.rst`` (throughput window and

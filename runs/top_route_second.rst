@@ -57,3 +57,31 @@ Changes for the run
 - The tiles are clocked 40 ps after the spine (``TILE_CLOCK_LATE``), which
   gives ``stall`` into the tiles that much and takes it from the tiles'
   outputs into the spine.
+
+Run
+---
+
+Placement on the tile's final views (``make place-top``, 8 cores, 9
+minutes): setup -14 ps at SS with ideal clocks in the sign-off view, on
+``stall`` into a tile. After the tree::
+
+    [INFO FLW-0984] Clock trunk: 25 buffers, 8 taps, 6 spine heads, 44 gates driving their registers directly, 90 band copies of the larger ones.
+    [INFO FLW-0985] Clock trunk balanced with 19 delay buffers
+    [INFO RSZ-0032] Inserted 3143 hold buffers.
+        final |       1 |     118 |       18 |      5 |     4 |    +0.0% |  -34.368 |   -21917.4 |     -866.6 |     40 | u_spine.u_port.u_gate_load/u_icg_band16/ENA
+
+The tiles now take ``stall`` with room, and the worst 40 endpoints are the
+port column's gate enables (-34 ps). The trunk's tile drivers for pairs 1
+and 2 got one delay buffer more than they needed (the step is 19 ps), so
+those four tiles stand 59 ps after the spine rather than 40.
+
+The spine's own cut went wrong. Where a gcell already had no capacity on
+M2 or M4, the region adjustment wrapped it round to 65,535 tracks::
+
+    [WARNING GRT-0113] Underflow in reduce: cap, reducedCap: 0, 65535
+    M2         Horizontal     525259      42664058          -8022.48%
+
+so the router saw unlimited room in those gcells. It ended after thirty
+rounds with 144 of overflow (M2 28, M4 86, M5 3, M6 27), and the detailed
+router's first pass left 18,342 markers, against 10,486 in the earlier
+trial that had 1,617 of overflow. The region adjustment has to go.

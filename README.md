@@ -12,41 +12,43 @@ port registers in a column on its west edge.
 ![The routed lane tile, 46.224 x 82.62 um, with its pins on the south edge](runs/vpu_tile_route.png)
 
 The design is **not signed off**. Both levels are placed with stitched scan
-chains. The tile is routed clean to a GDS at 62.3% utilization and has a
-whole `signoff run`, which fails on 25 scan-enable slew pins, -21 ps of
-setup on `stall` and -13 ps of hold on scan paths
-([runs/tile_route_fourth.rst](runs/tile_route_fourth.rst)). The top has its
-clock trunk, a global route that still overflows by 17 in the spine, and a
-route trial with the overflow allowed that reached a GDS and a first whole
-`signoff` run, which stops in every netlist check on clashing net names
-([runs/top_route_first.rst](runs/top_route_first.rst)). The leakage-recovery ECO has not started.
+chains. The tile is routed clean to a GDS at 62.75% utilization, through a
+slew, setup and hold ECO on its routed database, and its whole `signoff`
+run passes 24 checks and misses setup by 1.4 ps on one `stall` endpoint
+([runs/tile_eco_first.rst](runs/tile_eco_first.rst)). The top is placed on
+the routed tile's views and has its clock trunk, with the tiles clocked 40 ps
+after the spine; its global route still ends with overflow in the spine, and
+its detailed route has not converged
+([runs/top_route_second.rst](runs/top_route_second.rst)). The
+leakage-recovery ECO has not started.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 vector operation per cycle, sustained | 1.000 | bench `workload`, tile fourth route's `signoff` |
+| Throughput | 1 vector operation per cycle, sustained | 1.000 | bench `workload`, tile ECO's `signoff` |
 | Bench | every run passes | 10 of 10 runs pass (15,003 cycles) | `make bench` |
 | Mutants caught | 26 of 30, 14 of 20 in control | tile 30 of 30 and 18 of 20, top 28 of 30 and 20 of 20 | `signoff --only mutants` ([doc/verification.rst](doc/verification.rst)) |
-| Coverage | 90% of lines and branches | 100%, 100% | tile fourth route's `signoff` |
-| Clock, tile | 1.176 ns at SS, 35 ps uncertainty, 5% OCV | setup -21.1 ps (stall), hold -12.7 ps at FF (scan) | [runs/tile_route_fourth.rst](runs/tile_route_fourth.rst) |
-| Clock, top | the same | after the tree, on placement parasitics: setup -11.6 ps, hold -7.0 ps at FF | [runs/top_route_first.rst](runs/top_route_first.rst) |
-| Tile size | about 22,000 cells (plan's estimate) | 16,978 synthesized, 16,489 placed, at 24 register-file entries | tile fourth route's `signoff` |
+| Coverage | 90% of lines and branches | 100%, 100% | tile ECO's `signoff` |
+| Clock, tile | 1.176 ns at SS, 35 ps uncertainty, 5% OCV | setup -1.4 ps (stall, 1 endpoint), hold +3.3 ps at FF | [runs/tile_eco_first.rst](runs/tile_eco_first.rst) |
+| Clock, top | the same | after the tree, on placement parasitics: setup -34.4 ps (port-column gate enables), hold met by 3,143 buffers | [runs/top_route_second.rst](runs/top_route_second.rst) |
+| Tile size | about 22,000 cells (plan's estimate) | 16,978 synthesized, 16,684 after the ECO, at 24 register-file entries | tile ECO's `signoff` |
 | Spine size | about 14,000 cells (plan's estimate) | 6,334 synthesized, 9,694 placed, port column included | [runs/sizing.rst](runs/sizing.rst) |
-| Tile utilization | 62% | 62.3% of the final placement | `checks/utilization.tcl`, tile fourth route |
+| Tile utilization | 62% | 62.75% of the final placement | `make utilization`, tile ECO |
 | Channels | at most 10 um | 2.16 um between tiles, 4.32 um east of the port column | `make check-floorplan-placed` |
-| Layers | tile M1 to M5, top M1 to M7, M8 and M9 for supplies | tile routed within M5; top set and checked at placement | tile fourth route's `signoff`, `make check-floorplan-placed` |
-| Tile routing | no router marker, DRC or LVS error | 0 markers, DRC and LVS clean | [runs/tile_route_fourth.rst](runs/tile_route_fourth.rst) |
-| Global route | no overflow | tile 0; top 17 in the spine | [runs/top_route_first.rst](runs/top_route_first.rst) |
-| Scan | full scan, chains by location | tile 4 chains of 404 to 406 flip-flops, shift simulation passes on the final netlist; top stitched at placement | `checks/scan_shift` |
-| Vt mix after the recovery ECO | SLVT at most 25%, RVT at least 35% | no ECO yet; the final tile has 14.6% SLVT and 66.5% RVT of cells | `checks/vt_shares.py` |
-| IR drop | 1% in the tile, 2% at the top | tile 0.14%; top not measured (bumps on a 43.2 um pitch, an estimate of 0.85%) | tile fourth route's `signoff` |
-| Power | reported at the signed-off period | tile 5.80 mW on the workload at TT (leakage 0.035 mW) | tile fourth route's `signoff` |
+| Layers | tile M1 to M5, top M1 to M7, M8 and M9 for supplies | tile routed within M5; top set and checked at placement | tile ECO's `signoff`, `make check-floorplan-placed` |
+| Tile routing | no router marker, DRC or LVS error | 0 markers, DRC and LVS clean | [runs/tile_eco_first.rst](runs/tile_eco_first.rst) |
+| Global route | no overflow | tile 0; top 144 in the spine (23 in the trial before) | [runs/top_route_second.rst](runs/top_route_second.rst) |
+| Scan | full scan, chains by location | tile 4 chains of 404 to 406 flip-flops, shift simulation passes on the final netlist; top 32 chains pass on a trial netlist after its tree | `checks/scan_shift` |
+| Vt mix after the recovery ECO | SLVT at most 25%, RVT at least 35% | no ECO yet; the final tile has 14.5% SLVT and 66.9% RVT of cells | `flow/vt_report.py` |
+| IR drop | 1% in the tile, 2% at the top | tile 0.14%; top not measured (bumps on a 43.2 um pitch, an estimate of 0.85%) | tile ECO's `signoff` |
+| Power | reported at the signed-off period | tile 5.85 mW on the workload at TT (leakage 0.035 mW) | tile ECO's `signoff` |
 
 Every figure above comes from the runs recorded in `runs/` (table in
-[runs/index.rst](runs/index.rst)), on the RTL of commit `b20552a` and the
-flow of commit `d2854b1` (the tile's fourth route, with its hold ECO run without
-repair) and `30ab77c` (the top's tree).
+[runs/index.rst](runs/index.rst)), on the RTL of commit `b20552a`, the tile
+flow of commit `4d8f393` (the fourth route and its ECO) and the top flow of
+commit `009d1f6` (placement, tree and global route on the tile's final
+views).
 
 ## Status
 
@@ -64,20 +66,23 @@ Closed:
 - constraints of both levels in the modes `func` and `shift`, and the
   sign-off configurations;
 - synthesis, floorplan, power grid, scan stitching and placement of both
-  levels; the tile's clock tree, route, GDS, hand-off views and a whole
-  `signoff` run;
-- the hand-off views from `make views` (so far for the tile) and the
-  `make signoff` target, written but not yet run from a clean checkout.
+  levels; the tile's clock tree, route, slew, setup and hold ECO, GDS,
+  hand-off views and a whole `signoff` run;
+- the top's clock trunk, balanced against the routed tile's views;
+- the project's own checks (four-state, scan shift, utilization, Vt shares,
+  flat timing), each seen to fail on a bad input, the top's parts run on a
+  trial netlist after its tree;
+- the `make views` and `make signoff` targets, written; `make signoff` has
+  not been run from a clean checkout.
 
 Open, with every known miss and its figure in `signoff/pending`:
-- the tile's scan-enable slew, the `stall` setup miss and the hold misses on
-  scan paths, and a hold ECO that routes only the nets it touches;
-- the top's route (17 overflow in the spine), a clean GDS, its views and a
-  whole `signoff` run that reads its netlist (the trunk's net names are
-  fixed for the next run), its IR drop at the chosen bump pitch, and flat
-  timing and the four-state and scan shift simulations on its netlist;
-- a first complete `make signoff` (not yet run), and the leakage-recovery
-  ECO with its Vt mix.
+- `stall` into the clock gates at both levels: 1.4 ps in the tile, about
+  34 ps into the top's port-column gates after the tree;
+- the top's route (overflow in the spine, a detailed route that has not
+  converged), its GDS, views and a whole `signoff` run on the final route,
+  its IR drop at the chosen bump pitch, and flat timing on its SPEF;
+- a first complete `make signoff` from a clean checkout, and the
+  leakage-recovery ECO with its Vt mix.
 
 ## Using the repository
 
