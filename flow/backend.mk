@@ -131,7 +131,7 @@ backend_top_cts_flow := flow/vpu_top/cts_pre.tcl flow/vpu_top/cts_post.tcl flow/
 	flow/vpu_top/tile_clock.tcl
 # The spine's global route ends with a few gcells one track over after its
 # rounds of rip-up (runs/top_route_second.rst), and the detailed router is
-# left to resolve them. Antenna repair needs a global route without
+# left to resolve them (it did, from 144). Antenna repair needs a global route without
 # overflow and stops the stage otherwise (EST-0005).
 backend_top_route_settings = PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/vpu_top/route_layers.tcl \
 	ROUTE_ALLOW_CONGESTION=1 SKIP_ANTENNA_REPAIR=1 GLOBAL_ROUTE_ARGS='-congestion_iterations 30 -verbose'

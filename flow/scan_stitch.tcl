@@ -249,4 +249,45 @@ if {$tiles eq ""} {
   }
 }
 
+# dangling drivers
+# Global placement may have buffered the RTL's ties to the scan pins. Once
+# the pins are stitched, those buffers and ties drive nothing.
+proc drives_nothing {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set swept 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|TIE)} $name] || ![drives_nothing $inst]} {
+      continue
+    }
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend outputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $outputs {
+      odb::dbNet_destroy $net
+    }
+    incr swept
+    set found 1
+  }
+}
+utl::info FLW 947 "Removed $swept buffers and ties that drove nothing."
+
 global_connect

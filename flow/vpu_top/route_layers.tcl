@@ -11,26 +11,5 @@ set_global_routing_layer_adjustment M2 0.35
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M6 0.15
 
-# spine
-# After thirty rounds of rip-up the spine still had 19 to 23 gcells one
-# track over on M2, M4 and M6, with load and store mantissa wires and the
-# lanes' masks in each (runs/top_route_second.rst). Four more rows of
-# spine did not change that, so the spine's horizontal layers get a
-# smaller cut instead.
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-set tile_height 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set tile_height [[$inst getMaster] getHeight]
-    break
-  }
-}
-set spine [list [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns [expr {[$core yMin] + $tile_height}]] \
-  [ord::dbu_to_microns [$core xMax]] [ord::dbu_to_microns [expr {[$core yMax] - $tile_height}]]]
-set_global_routing_region_adjustment $spine -layer M2 -adjustment 0.25
-set_global_routing_region_adjustment $spine -layer M4 -adjustment 0.08
-set_global_routing_region_adjustment $spine -layer M6 -adjustment 0.08
-
 # route trial
 source [file join [file dirname [info script]] .. route_trial.tcl]
