@@ -576,29 +576,34 @@ and head until all arrive within half a buffer delay of the latest, counting
 each tile's insertion delay from its timing view, so that registers on both
 sides of a tile port see nearly the same clock.
 
-.. list-table:: Clock arrival across both levels (first top tree, on the placed tile views, ``make clock-report-top``)
+.. list-table:: Clock arrival across both levels (routed top on the tile's final views, ``make clock-report-top``, ``runs/top_route_second.rst``)
    :header-rows: 1
 
    * - Figure
      - SS
      - FF
+   * - tile insertion taken from the tile's view (midpoint of its arcs)
+     - 190 ps
+     - 117 ps
    * - top registers (1,612)
-     - 351 to 410 ps, mean 396 ps
-     - 225 to 265 ps, mean 254 ps
-   * - tile registers (at the tile pins, insertion taken as 0)
-     - 398 to 406 ps
-     - 254 to 259 ps
-   * - clock-gate clock pins at the top
-     - 332 to 387 ps, mean 352 ps
-     - 217 to 240 ps, mean 228 ps
+     - 671 to 868 ps, mean 812 ps
+     - 487 to 659 ps, mean 605 ps
+   * - tile registers (at the insertion taken)
+     - 739 to 918 ps, mean 814 ps
+     - 531 to 677 ps, mean 592 ps
+   * - clock-gate clock pins at the top (134)
+     - 652 to 820 ps, mean 739 ps
+     - 475 to 631 ps, mean 550 ps
    * - skew across both levels
-     - 59 ps
-     - 40 ps
+     - 247 ps
+     - 191 ps
 
-These figures count the tile's insertion delay as 0, because the placed
-tile's view has no tree. They are estimates until the top is balanced
-against the routed tile's views, whose clock reaches the tile's registers
-193 ps after its pin at SS.
+The tree was balanced on placement parasitics, where every tap and the
+tiles stood at about 436 ps at SS, the tiles 40 ps after the spine
+(``TILE_CLOCK_LATE``). On the route the western taps arrive 160 ps after
+the eastern ones, because the trunk's route detoured through the spine on
+M4 and M5, so these figures are not the design's intent. Within one tap the
+tiles still stand 37 to 54 ps after the spine's registers at SS.
 
 The clock gates sit at the root of their banks. The tree builder balances
 each gated branch by clocking its gate early, by the gate's delay and the

@@ -180,15 +180,15 @@ area the standard-cell area in um2 without taps and fill.
      -
      -
      - ``top_route_second.rst``
-   * - top on the tile's final views, tiles clocked 40 ps late
+   * - top on the tile's final views, tiles clocked 40 ps late, whole sign-off run
      - top
-     - global route with overflow allowed; detailed route
-     - -0.034
-     -
-     - +0.009
+     - detailed route; GDS
+     - -0.738
+     - -214
+     - -0.041
      - 144
-     - 18,342 after the first pass
-     -
+     - 0
+     - 1,694
      - ``top_route_second.rst``
 
 Records that decided something without a layout: ``sizing.rst`` (cell

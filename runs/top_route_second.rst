@@ -85,3 +85,93 @@ so the router saw unlimited room in those gcells. It ended after thirty
 rounds with 144 of overflow (M2 28, M4 86, M5 3, M6 27), and the detailed
 router's first pass left 18,342 markers, against 10,486 in the earlier
 trial that had 1,617 of overflow. The region adjustment has to go.
+
+The detailed router nonetheless converged, in seven passes and 79 minutes
+on eight cores::
+
+    18,342 -> 1,385 -> 1,095 -> 29 -> 2 -> 2 -> 0 markers
+    [INFO ANT-0002] Found 0 net violations.
+
+and the final stage wrote the top's GDS with the tiles' merged in
+(``vpu_top_route.png`` shows M6 and M7: the mantissa wires run over their
+tile rows on M6 and drop on M7, and the spine carries the rest). The
+views followed from ``make views-top``.
+
+Whole sign-off run
+------------------
+
+``make signoff-top-run`` on this route, with the tile's final views, 48
+minutes on eight cores (DRC 46 of them). It ended ``SIGNOFF FAIL``: the
+checks below that pass also failed on pending rows that had nothing left
+under them, which are now removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - routing, DRC (152 of the die's 760 windows), LVS (metal traced to
+       the pins), grid, placement, macros, parasitics, crossings,
+       gate-level simulations, bench, coverage, mutants, constraints, SDC
+     - pass
+   * - power at TT on the workload
+     - 107.3 mW, each tile counted with its own 5.85 mW
+   * - structure
+     - 11 undriven pins on dangling placement buffers (``place4437`` and
+       others), from the RTL's ties to the tiles' scan pins, which global
+       placement had buffered before the chains were stitched. The 23
+       reserved ``op_data`` bits and ``status[15:12]``, constant by the
+       interface, are now listed under ``[[allow]]``.
+   * - equiv, rtl
+     - 64 tile ``scan_in`` pins differ from the RTL's ties. They are now
+       held at 0 with ``scan_en`` in the comparison (the tiles ignore them
+       in functional mode); ``signoff --only rtl,equiv`` then passes.
+   * - slew at SS
+     - 851 pins over 0.32 ns, the worst 2.49 ns at the tile end of a load
+       mantissa wire (``_5963_/A``), and 236 port-column ``st_data``
+       inputs
+   * - setup at SS
+     - -738 ps, ``u_spine.u_lsr.pk_mask[31]`` into lane 15's ``pk_shift``
+       (593 endpoints)
+   * - hold
+     - -41 ps at SS and -85 ps at FF, ``ld_data`` into the port column
+       and store exponents into ``st_data``
+   * - port skew at SS
+     - 140 ps against 58.8 ps, 65 of 1,108 port registers
+   * - IR drop
+     - VDD passes; VSS 2.61 V at ``mantissa_store_210`` (357.3, 83.7), a
+       cell in the spine's bottom row with no working VSS path
+
+The project's own checks (``make signoff-checks``): the scan shift passes
+through the top's 32 chains (27,564 flip-flops), the four-state netlist run
+passes, utilization and Vt shares pass. Flat timing, with both levels'
+netlists and SPEF, misses setup in the functional mode by 805 ps at SS,
+344 ps at TT and 217 ps at FF, and hold by 37, 60 and 85 ps (80 to 120 ps
+in shift mode).
+
+Across both levels the routed clock is far from the tree's balance
+(``make clock-report-top``)::
+
+    pair  tap_min  tap_max tile_regs spine_min spine_mean spine_max      skew
+       0    709.7    709.7     899.9     845.1     857.0     868.3     +42.9
+       6    549.1    549.2     739.3     701.6     702.0     702.2     +37.4
+    top registers (1612): 671.3 to 868.3, mean 811.6
+    skew across both levels: 246.7
+
+After the tree the top's registers were balanced at about 436 ps. The
+western taps now arrive 160 ps after the eastern ones, and the trunk's
+route guides run to up to four times the trunk's length, much of it on M4
+and M5.
+
+What this route tells us
+------------------------
+
+We think the zero-capacity gcells that the spine's region cut turned into
+unlimited ones explain most of it. The load mantissa wire with the worst
+slew (``mantissa_load_221_net``, about 360 um from its driver to its tile
+pin) has about 900 um of route guides, 290 of them on M2 and M3, and the
+trunk detoured in the same way. This was not traced gcell by gcell. The region cut comes out, and the next route keeps the platform's
+spine capacity with overflow allowed (23 in the trial). The trunk should be
+routed on M6 and M7 and balanced again on the routed parasitics, and the
+stitching must remove the buffers that its disconnected ties leave behind.
+The VSS hole in the spine's bottom row needs a look at the grid there.

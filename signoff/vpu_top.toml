@@ -16,10 +16,21 @@ name = "shift"
 sdc = ["constraints/vpu_top_shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "vpu_tile/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps in scan flip-flops and stitches the 32 chains through the spine and the tiles after synthesis, so the RTL ties scan_out low and reads no scan_in"
+reason = "the flow swaps in scan flip-flops and stitches the 32 chains through the spine and the tiles after synthesis, so the RTL ties scan_out and the tiles' scan_in low and reads no scan_in; with scan_en low the tiles ignore their scan_in"
+
+# Reserved and constant bits of the interface
+[[allow]]
+what = "unread_input"
+names = ["op_data[22]", "op_data[23]", "op_data[31]", "op_data[38]", "op_data[39]", "op_data[46]", "op_data[47]", "op_data[48]", "op_data[49]", "op_data[50]", "op_data[51]", "op_data[52]", "op_data[53]", "op_data[54]", "op_data[55]", "op_data[56]", "op_data[57]", "op_data[58]", "op_data[59]", "op_data[60]", "op_data[61]", "op_data[62]", "op_data[63]"]
+reason = "reserved bits of the decoded operation, which the interface says are ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["status[12]", "status[13]", "status[14]", "status[15]"]
+reason = "status[15:12] reads zero by the interface"
 
 # The lane tile, from its hand-off views (make views-tile)
 [[macro]]

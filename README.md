@@ -16,9 +16,10 @@ chains. The tile is routed clean to a GDS at 62.75% utilization, through a
 slew, setup and hold ECO on its routed database, and its whole `signoff`
 run passes 24 checks and misses setup by 1.4 ps on one `stall` endpoint
 ([runs/tile_eco_first.rst](runs/tile_eco_first.rst)). The top is placed on
-the routed tile's views and has its clock trunk, with the tiles clocked 40 ps
-after the spine; its global route still ends with overflow in the spine, and
-its detailed route has not converged
+the routed tile's views, routed to 0 router markers with the tiles' GDS
+merged in, and LVS-clean, and has a whole `signoff` run. Its routed clock
+trunk is out of balance by 160 ps, which with long detoured wires leaves
+setup -738 ps, hold -85 ps and 851 slew pins
 ([runs/top_route_second.rst](runs/top_route_second.rst)). The
 leakage-recovery ECO has not started.
 
@@ -31,24 +32,24 @@ leakage-recovery ECO has not started.
 | Mutants caught | 26 of 30, 14 of 20 in control | tile 30 of 30 and 18 of 20, top 28 of 30 and 20 of 20 | `signoff --only mutants` ([doc/verification.rst](doc/verification.rst)) |
 | Coverage | 90% of lines and branches | 100%, 100% | tile ECO's `signoff` |
 | Clock, tile | 1.176 ns at SS, 35 ps uncertainty, 5% OCV | setup -1.4 ps (stall, 1 endpoint), hold +3.3 ps at FF | [runs/tile_eco_first.rst](runs/tile_eco_first.rst) |
-| Clock, top | the same | after the tree, on placement parasitics: setup -34.4 ps (port-column gate enables), hold met by 3,143 buffers | [runs/top_route_second.rst](runs/top_route_second.rst) |
+| Clock, top | the same | setup -738 ps at SS, hold -85 ps at FF, port skew 140 ps; flat across both levels: setup -805 ps, hold -85 ps | [runs/top_route_second.rst](runs/top_route_second.rst) |
 | Tile size | about 22,000 cells (plan's estimate) | 16,978 synthesized, 16,684 after the ECO, at 24 register-file entries | tile ECO's `signoff` |
 | Spine size | about 14,000 cells (plan's estimate) | 6,334 synthesized, 9,694 placed, port column included | [runs/sizing.rst](runs/sizing.rst) |
 | Tile utilization | 62% | 62.75% of the final placement | `make utilization`, tile ECO |
 | Channels | at most 10 um | 2.16 um between tiles, 4.32 um east of the port column | `make check-floorplan-placed` |
-| Layers | tile M1 to M5, top M1 to M7, M8 and M9 for supplies | tile routed within M5; top set and checked at placement | tile ECO's `signoff`, `make check-floorplan-placed` |
-| Tile routing | no router marker, DRC or LVS error | 0 markers, DRC and LVS clean | [runs/tile_eco_first.rst](runs/tile_eco_first.rst) |
-| Global route | no overflow | tile 0; top 144 in the spine (23 in the trial before) | [runs/top_route_second.rst](runs/top_route_second.rst) |
-| Scan | full scan, chains by location | tile 4 chains of 404 to 406 flip-flops, shift simulation passes on the final netlist; top 32 chains pass on a trial netlist after its tree | `checks/scan_shift` |
+| Layers | tile M1 to M5, top M1 to M7, M8 and M9 for supplies | both levels routed within their layers | both levels' `signoff` |
+| Routing | no router marker, DRC or LVS error | tile 0 markers, DRC and LVS clean; top 0 markers, LVS clean | [runs/tile_eco_first.rst](runs/tile_eco_first.rst), [runs/top_route_second.rst](runs/top_route_second.rst) |
+| Global route | no overflow | tile 0; top 144 in the spine, detailed route then 0 markers | [runs/top_route_second.rst](runs/top_route_second.rst) |
+| Scan | full scan, chains by location | tile 4 chains of 404 to 406 flip-flops; top 32 chains of up to 863 through both levels; the shift simulation passes on both final netlists | `checks/scan_shift` |
 | Vt mix after the recovery ECO | SLVT at most 25%, RVT at least 35% | no ECO yet; the final tile has 14.5% SLVT and 66.9% RVT of cells | `flow/vt_report.py` |
-| IR drop | 1% in the tile, 2% at the top | tile 0.14%; top not measured (bumps on a 43.2 um pitch, an estimate of 0.85%) | tile ECO's `signoff` |
+| IR drop | 1% in the tile, 2% at the top | tile 0.14%; top VDD within the limit, VSS broken at one spine cell (2.61 V), bumps on a 43.2 um pitch | both levels' `signoff` |
 | Power | reported at the signed-off period | tile 5.85 mW on the workload at TT (leakage 0.035 mW) | tile ECO's `signoff` |
 
 Every figure above comes from the runs recorded in `runs/` (table in
 [runs/index.rst](runs/index.rst)), on the RTL of commit `b20552a`, the tile
 flow of commit `4d8f393` (the fourth route and its ECO) and the top flow of
-commit `009d1f6` (placement, tree and global route on the tile's final
-views).
+commit `009d1f6` (placement, tree and route on the tile's final views).
+Later commits change the flow for the next top run.
 
 ## Status
 
@@ -68,19 +69,20 @@ Closed:
 - synthesis, floorplan, power grid, scan stitching and placement of both
   levels; the tile's clock tree, route, slew, setup and hold ECO, GDS,
   hand-off views and a whole `signoff` run;
-- the top's clock trunk, balanced against the routed tile's views;
+- the top's clock trunk, balanced against the routed tile's views, its
+  route (0 markers, LVS clean), GDS, hand-off views and a whole `signoff`
+  run;
 - the project's own checks (four-state, scan shift, utilization, Vt shares,
-  flat timing), each seen to fail on a bad input, the top's parts run on a
-  trial netlist after its tree;
+  flat timing), each seen to fail on a bad input and run on both levels'
+  final netlists;
 - the `make views` and `make signoff` targets, written; `make signoff` has
   not been run from a clean checkout.
 
 Open, with every known miss and its figure in `signoff/pending`:
-- `stall` into the clock gates at both levels: 1.4 ps in the tile, about
-  34 ps into the top's port-column gates after the tree;
-- the top's route (overflow in the spine, a detailed route that has not
-  converged), its GDS, views and a whole `signoff` run on the final route,
-  its IR drop at the chosen bump pitch, and flat timing on its SPEF;
+- `stall` into the clock gates: 1.4 ps in the tile;
+- the top's routed trunk balance, its long detoured wires and the slew,
+  setup and hold misses that follow, a VSS hole in the spine's bottom row,
+  and dangling buffers from the scan stitching (removed from the next run);
 - a first complete `make signoff` from a clean checkout, and the
   leakage-recovery ECO with its Vt mix.
 
