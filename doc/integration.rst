@@ -172,22 +172,22 @@ that corner's parasitics read from the routed SPEF.
      - State
    * - GDS
      - ``vpu_tile.gds``, ``vpu_top.gds``
-     - tile built from its ECO on the fourth route; the top's not yet from its final route
+     - both built, the tile from its ECO on the fourth route, the top from its first clean route (which misses timing)
    * - LEF abstract
      - ``vpu_tile.lef``, ``vpu_top.lef``
-     - tile built
+     - both built
    * - Liberty at SS, TT and FF
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - tile built
+     - both built
    * - gate-level netlist
      - ``LEVEL.v``
-     - tile built
+     - both built
    * - SPEF of the final layout
      - ``LEVEL.spef`` (one rule set serves every corner on this kit)
-     - tile built
+     - both built
    * - SDC, for the ``func`` and ``shift`` modes
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - tile built
+     - both built
    * - leakage at TT and Vt shares, before and after the recovery ECO
      - ``runs/``
      - planned

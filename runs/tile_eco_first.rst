@@ -66,7 +66,10 @@ Sign-off
 --------
 
 ``make signoff-tile-run`` on the eco variant: 24 checks pass, among them
-DRC, LVS, routing, IR drop, power and the gate-level simulations.
+DRC, LVS, routing, IR drop, power and the gate-level simulations, and
+``electrical`` failed only on its pending row, which had nothing left under
+it. With that row removed, a second run ended ``SIGNOFF OPEN vpu_tile``: 25
+passed, open on ``slack`` and ``record``.
 
 .. list-table::
    :header-rows: 1

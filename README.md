@@ -14,7 +14,8 @@ port registers in a column on its west edge.
 The design is **not signed off**. Both levels are placed with stitched scan
 chains. The tile is routed clean to a GDS at 62.75% utilization, through a
 slew, setup and hold ECO on its routed database, and its whole `signoff`
-run passes 24 checks and misses setup by 1.4 ps on one `stall` endpoint
+run ends OPEN: 25 checks pass, and setup misses by 1.4 ps on one `stall`
+endpoint
 ([runs/tile_eco_first.rst](runs/tile_eco_first.rst)). The top is placed on
 the routed tile's views, routed to 0 router markers with the tiles' GDS
 merged in, and LVS-clean, and has a whole `signoff` run. Its routed clock
