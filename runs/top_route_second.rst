@@ -174,4 +174,8 @@ trunk detoured in the same way. This was not traced gcell by gcell. The region c
 spine capacity with overflow allowed (23 in the trial). The trunk should be
 routed on M6 and M7 and balanced again on the routed parasitics, and the
 stitching must remove the buffers that its disconnected ties leave behind.
-The VSS hole in the spine's bottom row needs a look at the grid there.
+The VSS hole is in the grid: the spine's VSS M5 straps run from y = 84.22
+to 103.70 um, so the VSS rails of its bottom and top rows (83.70 and
+104.22 um) have no strap over them and reach VSS only along their own
+395 um of M1 and M2 (1,256 nodes at 2.4 to 2.6 V). The VDD straps reach
+both rows.
