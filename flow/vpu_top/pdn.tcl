@@ -35,5 +35,8 @@ add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 2 -max_colu
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # lane tiles, supply pins on M5 in either orientation
-define_pdn_grid -name tiles -macro -cells vpu_tile -voltage_domains CORE -halo {1.08 0.54 1.08 0.54}
+# No halo above and below the tiles: with 0.54 um there, the spine's VSS
+# straps stopped short of the VSS rails of its first and last rows, which
+# then reached VSS along their own length only (2.6 V of drop at sign-off).
+define_pdn_grid -name tiles -macro -cells vpu_tile -voltage_domains CORE -halo {1.08 0 1.08 0}
 add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078 -max_rows 2 -max_columns 2
