@@ -178,4 +178,7 @@ The VSS hole is in the grid: the spine's VSS M5 straps run from y = 84.22
 to 103.70 um, so the VSS rails of its bottom and top rows (83.70 and
 104.22 um) have no strap over them and reach VSS only along their own
 395 um of M1 and M2 (1,256 nodes at 2.4 to 2.6 V). The VDD straps reach
-both rows.
+both rows. The tiles' grid halo of 0.54 um above and below the tiles cut
+the straps short; without it, a floorplan of this placement has VSS straps
+from 83.68 to 104.24 um and 57 VSS vias on the bottom rail between x = 340
+and 395 um, so the next run drops the halo in y.
