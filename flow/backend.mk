@@ -10,9 +10,10 @@ backend_top := $(backend)/stamps/vpu_top
 backend_tile_results := $(backend)/vpu_tile/results/asap7/vpu_tile/base
 backend_top_results := $(backend)/vpu_top/results/asap7/vpu_top/base
 
-# The stage engine on six pinned cores
-BACKEND_CPUS ?= 8-13
-BACKEND_CORES ?= 6
+# The stage engine on eight pinned cores: every routed database on record
+# was made with eight threads, and a rebuild runs with the same count.
+BACKEND_CPUS ?= 0-7
+BACKEND_CORES ?= 8
 
 # The SDC is read again once the tree is built (flow/cts_post.tcl), and
 # hold is repaired to 10 ps there. Repaired to 25 ps, the tile's hold

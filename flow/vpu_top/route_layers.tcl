@@ -11,5 +11,14 @@ set_global_routing_layer_adjustment M2 0.35
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M6 0.15
 
+# clock trunk
+# On the last route the trunk's guides ran to up to four times its length,
+# much of it on M4 and M5, and its western taps arrived 160 ps after the
+# eastern ones (runs/top_route_second.rst). The nets of the clock network
+# that drive no register (the trunk, its taps and the tree's upper levels)
+# go on M6 and M7, the lowest-resistance signal layers, where the tree's
+# balance does not depend on how crowded the spine's lower layers are.
+set_routing_layers -signal M2-M7 -clock M6-M7
+
 # route trial
 source [file join [file dirname [info script]] .. route_trial.tcl]
