@@ -1,7 +1,13 @@
 # make signoff: every level to GDS, signoff on each, and the own checks
 
+# Two lanes: the levels' flows and the top's signoff run on the backend's
+# eight CPUs, and the tile's signoff run and the own checks beside them on
+# the other seven, so that the tile's run goes on while the top is built.
 SIGNOFF_CPUS ?= 0-7
 SIGNOFF_JOBS ?= 8
+SIGNOFF_SIDE_CPUS ?= 8-14
+SIGNOFF_SIDE_JOBS ?= 7
+SIGNOFF_SIDE_THREADS ?= 7
 SIGNOFF_TILE_CONFIG ?= signoff/vpu_tile.toml
 SIGNOFF_TOP_CONFIG ?= signoff/vpu_top.toml
 SIGNOFF_ONLY ?=
@@ -33,7 +39,7 @@ define signoff_flow
 	result=PASS; \
 	for stage in $(2); do \
 		echo "=== make $$stage" >> $$log; \
-		if ! $(signoff_make) $$stage >> $$log 2>&1; then \
+		if ! taskset -c $(BACKEND_CPUS) $(signoff_make) $$stage >> $$log 2>&1; then \
 			result=FAIL; \
 			break; \
 		fi; \
@@ -87,14 +93,20 @@ endef
 
 .PHONY: signoff signoff-tile-flow signoff-tile-run signoff-top-flow signoff-top-run signoff-checks signoff-summary
 
-# Every part runs, whatever the earlier ones gave.
+signoff_side = SIGNOFF_CPUS=$(SIGNOFF_SIDE_CPUS) SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) \
+	CHECKS_THREADS=$(SIGNOFF_SIDE_THREADS)
+
+# Every part runs, whatever the earlier ones gave. The tile's signoff run
+# goes beside the top's flow, and the own checks beside the top's run.
 signoff:
 	@rm -rf $(signoff_status)
 	-@$(MAKE) --no-print-directory signoff-tile-flow
-	-@$(MAKE) --no-print-directory signoff-tile-run
-	-@$(MAKE) --no-print-directory signoff-top-flow
-	-@$(MAKE) --no-print-directory signoff-top-run
-	-@$(MAKE) --no-print-directory signoff-checks
+	-@$(MAKE) --no-print-directory signoff-tile-run $(signoff_side) & \
+		$(MAKE) --no-print-directory signoff-top-flow; \
+		wait
+	-@$(MAKE) --no-print-directory signoff-checks $(signoff_side) & \
+		$(MAKE) --no-print-directory signoff-top-run; \
+		wait
 	@$(MAKE) --no-print-directory signoff-summary
 
 signoff-tile-flow:
