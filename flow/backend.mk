@@ -56,7 +56,7 @@ backend_cts = $(call backend_orfs,$(1),$(2)) do-4_1_cts do-4_cts
 backend_route = $(call backend_orfs,$(1),$(2)) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 backend_final = $(call backend_orfs,$(1),$(2)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-.PHONY: cts-tile route-tile final-tile eco-tile cts-top route-top final-top clock-report-top clean-backend-tile \
+.PHONY: cts-tile route-tile final-tile eco-tile cts-top route-top final-top eco-top clock-report-top clean-backend-tile \
 	clean-backend-top
 
 # lane tile
@@ -88,8 +88,8 @@ $(backend_tile)/final.done: $(backend_tile)/final.sum
 	cp $< $@
 final-tile: $(backend_tile)/final.done
 
-# Slew, setup and hold repair by ECO on the routed tile (flow/eco_repair.tcl),
-# into the eco variant, whose final stage writes the database, SPEF and GDS
+# Slew, setup and hold repair by ECO on a routed level (flow/eco_repair.tcl),
+# into its eco variant, whose final stage writes the database, SPEF and GDS
 # that the views and sign-off read. ECO_REPAIR=0 runs the stage without the
 # repair, for its renaming and final stage alone.
 ECO_HOLD_MARGIN ?= 10
@@ -99,22 +99,29 @@ ECO_REPAIR ?= 1
 ECO_LATE_GATES ?= u_vrf.g_entry*u_icg
 ECO_LATE_CELL ?= BUFx4_ASAP7_75t_R
 backend_tile_eco := $(backend)/vpu_tile/results/asap7/vpu_tile/eco
+backend_top_eco := $(backend)/vpu_top/results/asap7/vpu_top/eco
+
+# $(call backend_eco,LEVEL,SDC,LATE_GATES,SCRIPT,SETTINGS) runs the ECO
+# script on a level's routed database, then the final stage on its result
+define backend_eco
+	rm -rf $(backend)/$(1)/results/asap7/$(1)/eco
+	mkdir -p $(backend)/$(1)/results/asap7/$(1)/eco
+	cp $(backend)/$(1)/results/asap7/$(1)/base/6_final.odb $(backend)/$(1)/results/asap7/$(1)/eco/6_eco_input.odb
+	cp $(backend)/$(1)/results/asap7/$(1)/base/6_final.sdc $(backend)/$(1)/results/asap7/$(1)/eco/6_eco_input.sdc
+	cp $(backend)/$(1)/results/asap7/$(1)/base/6_final.spef $(backend)/$(1)/results/asap7/$(1)/eco/6_eco_input.spef
+	$(call backend_orfs,$(1),$(2)) FLOW_VARIANT=eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REPAIR=$(ECO_REPAIR) \
+		ECO_LATE_GATES='$(3)' ECO_LATE_CELL=$(ECO_LATE_CELL) $(5) \
+		run RUN_SCRIPT=$(CURDIR)/$(4) RUN_LOG_NAME_STEM=6_eco
+	cp $(backend)/$(1)/results/asap7/$(1)/eco/6_1_fill.sdc $(backend)/$(1)/results/asap7/$(1)/eco/5_route.sdc
+	$(call backend_orfs,$(1),$(2)) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+endef
 
 $(backend_tile)/eco.sum: flow/eco_repair.tcl FORCE | $(backend_tile)/final.done
 	$(call checksum,$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_REPAIR) $(ECO_LATE_GATES) $(ECO_LATE_CELL),\
 		$(backend_tile)/final.done)
 $(backend_tile)/eco.done: $(backend_tile)/eco.sum
-	rm -rf $(backend_tile_eco)
-	mkdir -p $(backend_tile_eco)
-	cp $(backend_tile_results)/6_final.odb $(backend_tile_eco)/6_eco_input.odb
-	cp $(backend_tile_results)/6_final.sdc $(backend_tile_eco)/6_eco_input.sdc
-	cp $(backend_tile_results)/6_final.spef $(backend_tile_eco)/6_eco_input.spef
-	$(call backend_orfs,vpu_tile,$(TILE_SDC)) FLOW_VARIANT=eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REPAIR=$(ECO_REPAIR) \
-		ECO_LATE_GATES='$(ECO_LATE_GATES)' ECO_LATE_CELL=$(ECO_LATE_CELL) \
-		run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco
-	cp $(backend_tile_eco)/6_1_fill.sdc $(backend_tile_eco)/5_route.sdc
-	$(call backend_orfs,vpu_tile,$(TILE_SDC)) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	$(call backend_eco,vpu_tile,$(TILE_SDC),$(ECO_LATE_GATES),flow/eco_repair.tcl)
 	cp $< $@
 eco-tile: $(backend_tile)/eco.done
 
@@ -165,6 +172,21 @@ $(backend_top)/final.done: $(backend_top)/final.sum
 	$(call backend_final,vpu_top,$(TOP_SDC))
 	cp $< $@
 final-top: $(backend_top)/final.done
+
+# The same ECO on the routed top, whose tree and route stages repair no
+# setup or slew: on the third route, global route's parasitics gave the
+# spine's pk_mask paths into the eastern tiles -712 ps, where the tree's
+# placement estimate gave +30 ps (runs/top_route_third.rst). No clock gate
+# is clocked later at the top.
+ECO_TOP_LATE_GATES ?=
+$(backend_top)/eco.sum: flow/eco_repair.tcl flow/vpu_top/eco_repair.tcl flow/route_trial.tcl FORCE \
+		| $(backend_top)/final.done
+	$(call checksum,$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_REPAIR) $(ECO_TOP_LATE_GATES) $(ECO_LATE_CELL),\
+		$(backend_top)/final.done)
+$(backend_top)/eco.done: $(backend_top)/eco.sum
+	$(call backend_eco,vpu_top,$(TOP_SDC),$(ECO_TOP_LATE_GATES),flow/vpu_top/eco_repair.tcl,ROUTE_ALLOW_CONGESTION=1)
+	cp $< $@
+eco-top: $(backend_top)/eco.done
 
 # Clock latency and skew across the top and the tiles, one corner per
 # session, on the stage CLOCK_REPORT_STAGE (4_cts, 5_route or 6_final)

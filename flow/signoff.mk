@@ -15,7 +15,7 @@ SIGNOFF_ONLY ?=
 # ECO stages, as make targets that run on a level's routed database ahead of
 # its views. The views then read VIEWS_TILE_RESULTS and VIEWS_TOP_RESULTS.
 TILE_ECO_TARGETS ?= eco-tile
-TOP_ECO_TARGETS ?=
+TOP_ECO_TARGETS ?= eco-top
 
 signoff_dir := build/signoff
 signoff_status := $(signoff_dir)/status

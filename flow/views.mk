@@ -2,7 +2,7 @@
 
 VIEWS_HOME ?= build/views
 VIEWS_TILE_RESULTS ?= $(backend_tile_eco)
-VIEWS_TOP_RESULTS ?= $(backend_top_results)
+VIEWS_TOP_RESULTS ?= $(backend_top_eco)
 VIEWS_STAGE ?= 6_final
 VIEWS_CPUS ?= $(BACKEND_CPUS)
 VIEWS_CORES ?= 4

@@ -4,8 +4,8 @@ patience = 2
 
 [files]
 synth = "build/flow/vpu_top/results/asap7/vpu_top/base/1_2_yosys.v"
-odb = "build/backend/vpu_top/results/asap7/vpu_top/base/6_final.odb"
-gds = "build/backend/vpu_top/results/asap7/vpu_top/base/6_final.gds"
+odb = "build/backend/vpu_top/results/asap7/vpu_top/eco/6_final.odb"
+gds = "build/backend/vpu_top/results/asap7/vpu_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"
