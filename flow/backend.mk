@@ -141,8 +141,16 @@ backend_top_cts_flow := flow/vpu_top/cts_pre.tcl flow/vpu_top/cts_post.tcl flow/
 # rounds of rip-up (runs/top_route_second.rst), and the detailed router is
 # left to resolve them (it did, from 144). Antenna repair needs a global route without
 # overflow and stops the stage otherwise (EST-0005).
+#
+# The top's global route also repairs slew, setup and hold on its own
+# parasitics before the detailed router runs (the flow's incremental
+# repair, which the tile skips): on the third route, global route's
+# parasitics gave the spine's pk_mask paths -712 ps where the tree's
+# placement estimate gave +30 ps (runs/top_route_third.rst). The ECO on the
+# routed top then repairs what the routed wires leave.
 backend_top_route_settings = PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/vpu_top/route_layers.tcl \
-	ROUTE_ALLOW_CONGESTION=1 SKIP_ANTENNA_REPAIR=1 GLOBAL_ROUTE_ARGS='-congestion_iterations 30 -verbose'
+	ROUTE_ALLOW_CONGESTION=1 SKIP_ANTENNA_REPAIR=1 GLOBAL_ROUTE_ARGS='-congestion_iterations 30 -verbose' \
+	SKIP_INCREMENTAL_REPAIR=0
 backend_top_route_flow := flow/vpu_top/route_layers.tcl
 
 $(backend_top)/import.sum: FORCE

@@ -35,8 +35,14 @@ add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 2 -max_colu
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # lane tiles, supply pins on M5 in either orientation
-# No halo above and below the tiles: with 0.54 um there, the spine's VSS
-# straps stopped short of the VSS rails of its first and last rows, which
-# then reached VSS along their own length only (2.6 V of drop at sign-off).
-define_pdn_grid -name tiles -macro -cells vpu_tile -voltage_domains CORE -halo {1.08 0 1.08 0}
+# The halo above and below the tiles sets where the spine's M5 straps end.
+# With 0.54 um, its VSS straps stopped short of the VSS rails of its first
+# and last rows (y = 84.217 to 103.703 um), which then reached VSS along
+# their own length only (2.6 V of drop at sign-off). With none, the VDD
+# straps ran to 0.096 um from the tiles' edges, where the tiles' pins are
+# reached on M5, and the detailed router stalled at about 300 markers, 251
+# of them M5 spacing at the strap ends (runs/top_route_third.rst). With
+# 0.4 um the VSS straps reach both edge rails (83.677 to 104.243 um, 800
+# vias on them) and the nearest strap end stands 0.472 um from a tile.
+define_pdn_grid -name tiles -macro -cells vpu_tile -voltage_domains CORE -halo {1.08 0.4 1.08 0.4}
 add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078 -max_rows 2 -max_columns 2
