@@ -190,6 +190,26 @@ area the standard-cell area in um2 without taps and fill.
      - 0
      - 1,694
      - ``top_route_second.rst``
+   * - tile rebuilt from the committed flow, fourth route and ECO repeated
+     - tile
+     - ECO, detailed route; views
+     - -0.001
+     - -0.001
+     - +0.003
+     - 0
+     - 0
+     - 2,284
+     - ``tile_rebuild.rst``
+   * - top, no region cut, clock network on M6 and M7, no grid halo in y
+     - top
+     - detailed route, stopped after seventeen passes
+     - -0.712
+     -
+     -
+     - 15
+     - 315
+     -
+     - ``top_route_third.rst``
 
 Records that decided something without a layout: ``sizing.rst`` (cell
 counts and the register-file depth) and ``bench.rst`` (throughput window and

@@ -23,3 +23,15 @@ repeated the earlier one step for step:
   cloned, 169 hold buffers, 355 nets to route again), now with no name to
   change (``FLW-0972 0 cells and nets renamed``, 8 before), since the
   stitching now writes the ``scan_out`` buffers' names plain.
+
+The LEF, the three Liberty views, the netlist and the SDC came out byte for
+byte the same as the earlier views; the GDS has the same geometry
+(KLayout's layout comparison) and the SPEF differs in its ``*DATE`` line
+only. The top's stages, which read the LEF and the slow and fast Liberty,
+therefore stand. ``make signoff`` at commit ``7f696d0`` found every tile
+stage up to date and ran the tile's whole ``signoff`` on CPUs 8-14 beside
+the top's flow (``vpu_tile synth-tile to views-tile in 0 min``), with the
+ECO run's figures to the last digit::
+
+    figures: ... cell_area_um2=2283.8 wire_length_um=90560 power_mw=5.8522 period_ns=1.176 setup_slack_ns=-0.001392 hold_slack_ns=0.003291 ...
+    SIGNOFF OPEN vpu_tile (not signed off): 25 passed; open: slack, record; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults

@@ -15,13 +15,17 @@ The design is **not signed off**. Both levels are placed with stitched scan
 chains. The tile is routed clean to a GDS at 62.75% utilization, through a
 slew, setup and hold ECO on its routed database, and its whole `signoff`
 run ends OPEN: 25 checks pass, and setup misses by 1.4 ps on one `stall`
-endpoint
-([runs/tile_eco_first.rst](runs/tile_eco_first.rst)). The top is placed on
-the routed tile's views, routed to 0 router markers with the tiles' GDS
-merged in, and LVS-clean, and has a whole `signoff` run. Its routed clock
-trunk is out of balance by 160 ps, which with long detoured wires leaves
-setup -738 ps, hold -85 ps and 851 slew pins
-([runs/top_route_second.rst](runs/top_route_second.rst)). The
+endpoint ([runs/tile_eco_first.rst](runs/tile_eco_first.rst)); rebuilt from
+the committed flow, it came out the same
+([runs/tile_rebuild.rst](runs/tile_rebuild.rst)). The top's last whole
+`signoff` run is on its second route, which missed setup by 738 ps, hold by
+85 ps and slew on 851 pins
+([runs/top_route_second.rst](runs/top_route_second.rst)). Its third route
+cut the global route's overflow from 144 to 15, but its detailed route
+stalled on the ends of the spine's supply straps and was stopped
+([runs/top_route_third.rst](runs/top_route_third.rst)). The fourth, with the
+grid and repairs that the third called for and an ECO on the routed top,
+runs inside `make signoff`, which has not yet completed. The
 leakage-recovery ECO has not started.
 
 ## Targets and measured results
@@ -40,17 +44,19 @@ leakage-recovery ECO has not started.
 | Channels | at most 10 um | 2.16 um between tiles, 4.32 um east of the port column | `make check-floorplan-placed` |
 | Layers | tile M1 to M5, top M1 to M7, M8 and M9 for supplies | both levels routed within their layers | both levels' `signoff` |
 | Routing | no router marker, DRC or LVS error | tile 0 markers, DRC and LVS clean; top 0 markers, LVS clean | [runs/tile_eco_first.rst](runs/tile_eco_first.rst), [runs/top_route_second.rst](runs/top_route_second.rst) |
-| Global route | no overflow | tile 0; top 144 in the spine, detailed route then 0 markers | [runs/top_route_second.rst](runs/top_route_second.rst) |
-| Scan | full scan, chains by location | tile 4 chains of 404 to 406 flip-flops; top 32 chains of up to 863 through both levels; the shift simulation passes on both final netlists | `checks/scan_shift` |
+| Global route | no overflow | tile 0; top 144 in the spine on the second route (detailed route then 0 markers), 15 on the third | [runs/top_route_second.rst](runs/top_route_second.rst), [runs/top_route_third.rst](runs/top_route_third.rst) |
+| Scan | full scan, chains by location | tile 4 chains of 404 to 406 flip-flops; top 32 chains of up to 863 through both levels, each through its two tile chains; the shift simulation passes on both final netlists | `checks/scan_shift` |
 | Vt mix after the recovery ECO | SLVT at most 25%, RVT at least 35% | no ECO yet; the final tile has 14.5% SLVT and 66.9% RVT of cells | `flow/vt_report.py` |
 | IR drop | 1% in the tile, 2% at the top | tile 0.14%; top VDD within the limit, VSS broken at one spine cell (2.61 V), bumps on a 43.2 um pitch | both levels' `signoff` |
 | Power | reported at the signed-off period | tile 5.85 mW on the workload at TT (leakage 0.035 mW) | tile ECO's `signoff` |
 
 Every figure above comes from the runs recorded in `runs/` (table in
 [runs/index.rst](runs/index.rst)), on the RTL of commit `b20552a`, the tile
-flow of commit `4d8f393` (the fourth route and its ECO) and the top flow of
-commit `009d1f6` (placement, tree and route on the tile's final views).
-Later commits change the flow for the next top run.
+flow of commit `4d8f393` (the fourth route and its ECO, rebuilt unchanged
+from the flow of commit `4c175ef`) and the top flow of commit `009d1f6`
+(placement, tree and route on the tile's final views); the top's third
+route is on the flow of commit `4c175ef`. Later commits change the top's
+flow for its fourth run.
 
 ## Status
 
@@ -100,10 +106,10 @@ is signed off); OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`); Yosys with
 | `make vectors` | regenerates the vectors from the model and fails if they differ from `tests/cases` |
 | `make place-tile`, `make place-top` | synthesis, floorplan, power grid, scan stitching and placement of each level into `build/flow` |
 | `make cts-tile route-tile final-tile eco-tile` | the tile's clock tree, route, final stage and its slew, setup and hold ECO, in `build/backend` |
-| `make cts-top route-top final-top` | the same for the top |
+| `make cts-top route-top final-top eco-top` | the same for the top; its global route also repairs slew, setup and hold on its own parasitics |
 | `make views` | the hand-off views of both levels in `build/views/LEVEL`: LEF, Liberty at slow, typical and fast, netlist, SPEF, SDC of each mode, GDS |
 | `make checks` | the project's own checks beside `signoff`: four-state simulation, scan shift, utilization, Vt shares, flat timing |
-| `make signoff` | every level from a clean checkout to GDS and views, `signoff run` on each, the own checks, and one summary in `build/signoff/summary.txt` (hours; outside CI) |
+| `make signoff` | every level from a clean checkout to GDS and views, ECOs included, `signoff run` on each, the own checks, and one summary in `build/signoff/summary.txt`; the levels' flows and the top's run on CPUs 0-7, the tile's run and the own checks beside them on CPUs 8-14 (hours; outside CI) |
 | `make clock-report-top` | clock latency and skew across the top and the tiles |
 
 `build/` holds every generated file and is never committed.
