@@ -187,12 +187,14 @@ final-top: $(backend_top)/final.done
 # placement estimate gave +30 ps (runs/top_route_third.rst). No clock gate
 # is clocked later at the top.
 ECO_TOP_LATE_GATES ?=
+ECO_HOLD_BUFFER_PERCENT ?= 40
 $(backend_top)/eco.sum: flow/eco_repair.tcl flow/vpu_top/eco_repair.tcl flow/route_trial.tcl FORCE \
 		| $(backend_top)/final.done
-	$(call checksum,$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_REPAIR) $(ECO_TOP_LATE_GATES) $(ECO_LATE_CELL),\
-		$(backend_top)/final.done)
+	$(call checksum,$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_REPAIR) $(ECO_TOP_LATE_GATES) $(ECO_LATE_CELL) \
+		$(ECO_HOLD_BUFFER_PERCENT),$(backend_top)/final.done)
 $(backend_top)/eco.done: $(backend_top)/eco.sum
-	$(call backend_eco,vpu_top,$(TOP_SDC),$(ECO_TOP_LATE_GATES),flow/vpu_top/eco_repair.tcl,ROUTE_ALLOW_CONGESTION=1)
+	$(call backend_eco,vpu_top,$(TOP_SDC),$(ECO_TOP_LATE_GATES),flow/vpu_top/eco_repair.tcl,\
+		ROUTE_ALLOW_CONGESTION=1 ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT))
 	cp $< $@
 eco-top: $(backend_top)/eco.done
 

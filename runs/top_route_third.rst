@@ -109,3 +109,40 @@ It also lets the top's global route repair slew, setup and hold on its
 own parasitics before the detailed router runs (the flow's incremental
 repair, skipped in the tile), so that the pk_mask paths reach the router
 repaired; the ECO then repairs what the routed wires leave.
+
+ECO trial on the second route
+-----------------------------
+
+While the fourth run's global route ran, we tried ``make eco-top``'s script
+on a copy of the second route's database (seven threads on CPUs 8-14),
+to see what the ECO can repair at the top before it runs on a new route.
+It read the second route's extraction with sign-off's figures (``worst
+slack max -737.97``, ``min -84.57``), then::
+
+    [INFO RSZ-0034] Found 125 slew violations.
+    [INFO RSZ-0038] Inserted 86 buffers in 125 nets.
+    [INFO RSZ-0094] Found 608 endpoints with setup violations.
+        final |       0 |    1023 |        0 |      7 |    92 |    +0.0% | -233.802 |     -747.2 |    -3745.9 |     77 | g_lane\[15\].u_tile/ld_mant[7]
+    [INFO RSZ-0046] Found 624 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 2957 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+Sizing took setup from -738 to -234 ps; what is left is the load mantissa
+wires into the eastern lanes, which the flow keeps from buffering. Hold
+repair stopped at the default limit of 20% of the cells with -64 ps left.
+With the limit at 40%, as the tree stage already has for the same inputs
+(``ECO_HOLD_BUFFER_PERCENT``, ``flow/vpu_top/eco_repair.tcl``), hold came
+to +9.3 ps with 4,376 buffers, and the legalization then failed::
+
+    [INFO RSZ-0032] Inserted 4376 hold buffers.
+    worst slack min 9.25
+    worst slack max -233.80
+    [INFO DPL-0034] Detailed placement failed on the following 736 instances:
+    [ERROR DPL-0036] Detailed placement failed.
+
+736 of the hold buffers found no room in the fenced port column, which
+already holds the tree stage's 3,132. On the second route the column's
+registers were clocked up to 160 ps late by the detoured trunk, so the new
+route, with the trunk on M6 and M7, should need far fewer; if it does not,
+the column's hold delay has to stand outside the column, near the
+``ld_data`` pins.

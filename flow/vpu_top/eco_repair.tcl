@@ -4,4 +4,19 @@
 # (flow/route_trial.tcl, with ROUTE_ALLOW_CONGESTION=1).
 set script_dir [file dirname [file normalize [info script]]]
 source [file join $script_dir .. route_trial.tcl]
+
+# Hold repair may add buffers for up to ECO_HOLD_BUFFER_PERCENT of the
+# cells. A trial of this ECO on the second route stopped at the default 20%
+# (RSZ-0060 Max buffer count reached, after 2,957 hold buffers on 624
+# endpoints, -64 ps left), as the tree stage's repair needs 40% for the
+# port column's ld_data inputs (cts_post.tcl).
+if {[info commands repair_timing_default] eq ""} {
+  rename repair_timing repair_timing_default
+  proc repair_timing {args} {
+    if {"-hold" in $args} {
+      lappend args -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)
+    }
+    repair_timing_default {*}$args
+  }
+}
 source [file join $script_dir .. eco_repair.tcl]
