@@ -82,16 +82,22 @@ Closed:
 - the project's own checks (four-state, scan shift, utilization, Vt shares,
   flat timing), each seen to fail on a bad input and run on both levels'
   final netlists;
-- the `make views` and `make signoff` targets, written; `make signoff` has
-  not been run from a clean checkout.
+- the `make views` and `make signoff` targets; `make signoff` was run at
+  commit `7f696d0`: the tile's stages were all up to date (rebuilt from the
+  committed flow beforehand, with the same results) and its whole `signoff`
+  run ended OPEN as before; the top's part had not finished when this was
+  written.
 
 Open, with every known miss and its figure in `signoff/pending`:
 - `stall` into the clock gates: 1.4 ps in the tile;
-- the top's routed trunk balance, its long detoured wires and the slew,
-  setup and hold misses that follow, a VSS hole in the spine's bottom row,
-  and dangling buffers from the scan stitching (removed from the next run);
-- a first complete `make signoff` from a clean checkout, and the
-  leakage-recovery ECO with its Vt mix.
+- the top's fourth run (grid halo 0.4 um in y, clock network on M6 and M7,
+  repair on global route's parasitics, then the ECO on the routed top), and
+  with it a first complete `make signoff`. A trial of the ECO on the second
+  route left setup at -234 ps on the load mantissa wires, which the flow
+  keeps from buffering, and found no room in the port column for the hold
+  buffers that the detoured trunk called for
+  ([runs/top_route_third.rst](runs/top_route_third.rst));
+- the leakage-recovery ECO with its Vt mix.
 
 ## Using the repository
 
