@@ -146,3 +146,29 @@ registers were clocked up to 160 ps late by the detoured trunk, so the new
 route, with the trunk on M6 and M7, should need far fewer; if it does not,
 the column's hold delay has to stand outside the column, near the
 ``ld_data`` pins.
+
+Fourth run, stopped in global route's repair
+--------------------------------------------
+
+``make signoff`` at commit ``7f696d0`` ran the top's fourth run on CPUs
+0-7 from the floorplan, with the grid halo at 0.4 um: placement as before
+(15 dangling buffers swept, -14 ps with ideal clocks), the same tree (25
+trunk buffers, 19 delay buffers), and global route's thirty rounds in 54
+minutes, ending at 34 of overflow (M2 6, M4 11, M6 15, M7 2), against 15 on
+the third run. The route stage's repair then ran on global route's
+parasitics::
+
+    [INFO RSZ-0034] Found 87 slew violations.
+    [INFO RSZ-0038] Inserted 138 buffers in 88 nets.
+    [INFO RSZ-0094] Found 1688 endpoints with setup violations.
+           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -1579.526 |   -31296.3 |  -154157.3 |   1688 | g_lane\[13\].u_tile/ld_mant[27]
+         416* |       3 |     115 |       55 |      9 |     0 |    +0.0% | -1223.785 |   -28921.1 |  -172326.2 |   1688 | g_lane\[13\].u_tile/ld_mant[27]
+
+The worst endpoint is a load mantissa wire into lane 13, 1.58 ns short,
+where the third run's global route had its worst path at -712 ps on the
+pk_mask logic. The wire is kept from buffering, so the repair could only
+size around it; after 416 moves in 15 minutes it still stood at -1,224 ps,
+and we stopped the run there. Why that wire is so slow on this global
+route (its layers, or a detour through the 34 overflowed gcells) is the
+next thing to read, on global route's own guides and parasitics, before
+the next detailed route.
