@@ -210,6 +210,16 @@ area the standard-cell area in um2 without taps and fill.
      - 315
      -
      - ``top_route_third.rst``
+   * - top, grid halo 0.4 um in y, repair on global route's parasitics
+     - top
+     - global route's repair, stopped
+     - -1.224
+     - -28.9
+     -
+     - 34
+     -
+     -
+     - ``top_route_third.rst``
 
 Records that decided something without a layout: ``sizing.rst`` (cell
 counts and the register-file depth) and ``bench.rst`` (throughput window and

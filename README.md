@@ -24,8 +24,9 @@ the committed flow, it came out the same
 cut the global route's overflow from 144 to 15, but its detailed route
 stalled on the ends of the spine's supply straps and was stopped
 ([runs/top_route_third.rst](runs/top_route_third.rst)). The fourth, with the
-grid and repairs that the third called for and an ECO on the routed top,
-runs inside `make signoff`, which has not yet completed. The
+grid and repairs that the third called for, ran inside `make signoff` and
+was stopped in its global route's repair, 1.22 ns short on a load mantissa
+wire into lane 13, so `make signoff` has not yet completed once. The
 leakage-recovery ECO has not started.
 
 ## Targets and measured results
@@ -85,14 +86,15 @@ Closed:
 - the `make views` and `make signoff` targets; `make signoff` was run at
   commit `7f696d0`: the tile's stages were all up to date (rebuilt from the
   committed flow beforehand, with the same results) and its whole `signoff`
-  run ended OPEN as before; the top's part had not finished when this was
-  written.
+  run ended OPEN as before; the top's part was stopped in its global
+  route's repair.
 
 Open, with every known miss and its figure in `signoff/pending`:
 - `stall` into the clock gates: 1.4 ps in the tile;
-- the top's fourth run (grid halo 0.4 um in y, clock network on M6 and M7,
+- the top's next run (grid halo 0.4 um in y, clock network on M6 and M7,
   repair on global route's parasitics, then the ECO on the routed top), and
-  with it a first complete `make signoff`. A trial of the ECO on the second
+  with it a first complete `make signoff`. The fourth run's global route
+  left a load mantissa wire 1.22 ns short after repair. A trial of the ECO on the second
   route left setup at -234 ps on the load mantissa wires, which the flow
   keeps from buffering, and found no room in the port column for the hold
   buffers that the detoured trunk called for
