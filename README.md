@@ -93,8 +93,9 @@ Open, with every known miss and its figure in `signoff/pending`:
 - `stall` into the clock gates: 1.4 ps in the tile;
 - the top's next run (grid halo 0.4 um in y, clock network on M6 and M7,
   repair on global route's parasitics, then the ECO on the routed top), and
-  with it a first complete `make signoff`. The fourth run's global route
-  left a load mantissa wire 1.22 ns short after repair. A trial of the ECO on the second
+  with it a first complete `make signoff`. On the fourth run's global
+  route a load mantissa wire stood 1.22 ns short when its repair was
+  stopped. A trial of the ECO on the second
   route left setup at -234 ps on the load mantissa wires, which the flow
   keeps from buffering, and found no room in the port column for the hold
   buffers that the detoured trunk called for
