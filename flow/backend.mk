@@ -151,17 +151,19 @@ backend_top_cts_flow := flow/vpu_top/cts_pre.tcl flow/vpu_top/cts_post.tcl flow/
 # placement estimate gave +30 ps (runs/top_route_third.rst). The ECO on the
 # routed top then repairs what the routed wires leave.
 #
-# The 1,024 load and store mantissa wires are routed on M6 and M7, and the
-# spine's west end loses most of its M2 and M4 in global route
+# The 1,024 load and store mantissa wires are routed on M6 and M7
 # (flow/vpu_top/mantissa_layers.tcl, route_layers.tcl): on the fourth
 # route they ran along the spine on M2 and M4, and the wire into lane 13
-# reached -1.58 ns (runs/top_route_fifth.rst).
-mantissa_settings = MANTISSA_WIRES=1024
+# reached -1.58 ns (runs/top_route_fifth.rst). Global route sees the 16
+# tiles' M5 obstruction as the top's own, which keeps M6 whole over them
+# (flow/vpu_top/tile_obstructions.tcl).
+mantissa_settings = MANTISSA_WIRES=1024 TILE_COUNT=16
 backend_top_route_settings = PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/vpu_top/route_layers.tcl \
-	POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/vpu_top/route_post.tcl $(mantissa_settings) SPINE_WEST_CUT=0.85 \
+	POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/vpu_top/route_post.tcl $(mantissa_settings) \
 	ROUTE_ALLOW_CONGESTION=1 SKIP_ANTENNA_REPAIR=1 GLOBAL_ROUTE_ARGS='-congestion_iterations 30 -verbose' \
 	SKIP_INCREMENTAL_REPAIR=0
-backend_top_route_flow := flow/vpu_top/route_layers.tcl flow/vpu_top/route_post.tcl flow/vpu_top/mantissa_layers.tcl
+backend_top_route_flow := flow/vpu_top/route_layers.tcl flow/vpu_top/route_post.tcl flow/vpu_top/mantissa_layers.tcl \
+	flow/vpu_top/tile_obstructions.tcl
 
 $(backend_top)/import.sum: FORCE
 	$(call checksum,,$(top)/place.done $(top_results)/3_place.odb $(top_results)/3_place.sdc)
@@ -199,7 +201,7 @@ final-top: $(backend_top)/final.done
 ECO_TOP_LATE_GATES ?=
 ECO_HOLD_BUFFER_PERCENT ?= 40
 $(backend_top)/eco.sum: flow/eco_repair.tcl flow/vpu_top/eco_repair.tcl flow/route_trial.tcl \
-		flow/vpu_top/mantissa_layers.tcl FORCE | $(backend_top)/final.done
+		flow/vpu_top/mantissa_layers.tcl flow/vpu_top/tile_obstructions.tcl FORCE | $(backend_top)/final.done
 	$(call checksum,$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_REPAIR) $(ECO_TOP_LATE_GATES) $(ECO_LATE_CELL) \
 		$(ECO_HOLD_BUFFER_PERCENT) $(mantissa_settings),$(backend_top)/final.done)
 $(backend_top)/eco.done: $(backend_top)/eco.sum

@@ -22,8 +22,11 @@ if {[info commands repair_timing_default] eq ""} {
 # A mantissa wire whose driver the repair resizes is routed again, on M6
 # and M7 as in the route stage (mantissa_layers.tcl): typed CLOCK, with the
 # clock network's layer range, for the incremental global route, and SIGNAL
-# again once it has ended.
+# again once it has ended. The incremental global route also sees the
+# tiles' M5 obstruction as the top's own, as the route stage did
+# (tile_obstructions.tcl), and the detailed router the tiles' own master.
 source [file join $script_dir mantissa_layers.tcl]
+source [file join $script_dir tile_obstructions.tcl]
 if {[info commands set_routing_layers_default] eq ""} {
   rename set_routing_layers set_routing_layers_default
   proc set_routing_layers {args} {
@@ -32,9 +35,13 @@ if {[info commands set_routing_layers_default] eq ""} {
   }
   rename global_route global_route_eco
   proc global_route {args} {
+    if {"-start_incremental" in $args} {
+      tiles_for_global_route
+    }
     global_route_eco {*}$args
     if {"-end_incremental" in $args} {
       mantissa_wires_type SIGNAL
+      tiles_restore
     }
   }
 }

@@ -22,57 +22,22 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 
 # mantissa wires
 # The 1,024 load and store mantissa wires take the clock network's layer
-# range (mantissa_layers.tcl). The router's first stage sees no layer
-# ranges and would run them along the spine, where a horizontal gcell
-# offers M2, M4 and M6; over the tile rows it offers M6 alone. Every wire
-# leaves the port column at its west end, so the spine loses most of its M2
-# and M4 there, over the width of the first tile pair: the way along the
-# spine then costs more than the equally short way over the tile rows. Cut
-# along the whole spine (0.7), the global route of every net had not
-# converged after thirty rounds and started over with the tree's rules
-# relaxed, with 76 GRT-0113 underflows in its log from the cut itself; cut at the west end alone, the 548 other nets that crossed the
-# spine's middle on the fourth route keep its tracks there. Routed alone
-# and typed CLOCK, all 1,024 wires then have over 97% of their guides on
-# M6 and M7, and 485 ran mostly on M2 and M4 without the cut. With every
-# net, though, this cut overflowed over the first tile pair (131,173 after
-# thirty rounds), where the router gives M6 a capacity of 3 a gcell, about
-# 435 tracks a row for 512 wires (it reserves 45% of M6 over the tiles):
-# the west end needs the spine's share too. Typed CLOCK with no cut, the
-# wires overflowed M6 and M7 as much (156,772) in the layer assignment
-# (runs/top_route_fifth.rst).
+# range (mantissa_layers.tcl), which keeps them off the spine's M2 and M4,
+# where the fourth route had run them with up to 1.5 mm of detours. Typed
+# so, with the router's halved M6 over the tiles, they had overflowed M6
+# and M7 by 156,772, and a cut of the spine's M2 and M4 at its west end had
+# not helped (131,173); a cut along the whole spine logged GRT-0113
+# underflows (runs/top_route_fifth.rst). With the tiles' M5 obstruction
+# taken as the top's own (below), M6 keeps its full count over the rows,
+# about 1,080 tracks a row at this adjustment for the 512 wires that leave
+# the port column there, and the spine is not cut.
 source [file join [file dirname [info script]] mantissa_layers.tcl]
 mantissa_wires_type CLOCK
-set block [ord::get_db_block]
-set spine_south -1
-set spine_north -1
-set tiles_west -1
-set tile_width 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set tile_width [$box getDX]
-  if {$tiles_west < 0 || [$box xMin] < $tiles_west} {
-    set tiles_west [$box xMin]
-  }
-  if {[$inst getOrient] eq "MX"} {
-    if {[$box yMax] > $spine_south} {
-      set spine_south [$box yMax]
-    }
-  } elseif {$spine_north < 0 || [$box yMin] < $spine_north} {
-    set spine_north [$box yMin]
-  }
-}
-if {$spine_south < 0 || $spine_north <= $spine_south} {
-  utl::error FLW 963 "No spine between the tile rows."
-}
-set spine_west [list [ord::dbu_to_microns $tiles_west] [ord::dbu_to_microns $spine_south] \
-  [ord::dbu_to_microns [expr {$tiles_west + $tile_width}]] [ord::dbu_to_microns $spine_north]]
-utl::info FLW 964 "Spine's M2 and M4 cut by $::env(SPINE_WEST_CUT) in $spine_west um."
-foreach layer {M2 M4} {
-  set_global_routing_region_adjustment $spine_west -layer $layer -adjustment $::env(SPINE_WEST_CUT)
-}
+
+# tiles' M5 obstruction, for global route only (tile_obstructions.tcl);
+# route_post.tcl puts the tiles' own master back
+source [file join [file dirname [info script]] tile_obstructions.tcl]
+tiles_for_global_route
 
 # route trial
 source [file join [file dirname [info script]] .. route_trial.tcl]
