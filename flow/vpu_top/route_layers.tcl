@@ -39,5 +39,28 @@ mantissa_wires_type CLOCK
 source [file join [file dirname [info script]] tile_obstructions.tcl]
 tiles_for_global_route
 
+# repair on global route's parasitics
+# The stage's repair (SKIP_INCREMENTAL_REPAIR=0) repairs setup and hold in
+# one call, with scan_en free as the flow's SDC leaves it. Its setup repair
+# then worked on the scan-enable tree, which reaches every register's SE
+# pin 640 ps after the clock edge at the functional period (worst -202 ps
+# at the port column's clock-gate SE pin, 1,412 endpoints, no gain after
+# 200 rounds), though sign-off times only the functional mode with scan_en
+# held low and the shift mode at 10 ns. As in the tree stage
+# (flow/cts_post.tcl) and the ECO, setup is repaired with scan_en held low
+# and hold with scan_en free.
+if {[info commands repair_timing_both] eq ""} {
+  rename repair_timing repair_timing_both
+  proc repair_timing {args} {
+    if {"-setup" in $args || "-hold" in $args || "-recover_power" in $args} {
+      return [repair_timing_both {*}$args]
+    }
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing_both -setup {*}$args
+    unset_case_analysis [get_ports scan_en]
+    repair_timing_both -hold {*}$args
+  }
+}
+
 # route trial
 source [file join [file dirname [info script]] .. route_trial.tcl]
