@@ -576,34 +576,38 @@ and head until all arrive within half a buffer delay of the latest, counting
 each tile's insertion delay from its timing view, so that registers on both
 sides of a tile port see nearly the same clock.
 
-.. list-table:: Clock arrival across both levels (routed top on the tile's final views, ``make clock-report-top``, ``runs/top_route_second.rst``)
+.. list-table:: Clock arrival across both levels (routed top after its ECO on the tile's final views, ``make clock-report-top FLOW_VARIANT=eco``, ``runs/top_route_sixth.rst``)
    :header-rows: 1
 
    * - Figure
      - SS
      - FF
    * - tile insertion taken from the tile's view (midpoint of its arcs)
-     - 190 ps
-     - 117 ps
+     - 188 ps
+     - 116 ps
+   * - trunk taps (8)
+     - 287 to 310 ps
+     - 186 to 200 ps
    * - top registers (1,612)
-     - 671 to 868 ps, mean 812 ps
-     - 487 to 659 ps, mean 605 ps
+     - 413 to 448 ps, mean 430 ps
+     - 261 to 293 ps, mean 276 ps
    * - tile registers (at the insertion taken)
-     - 739 to 918 ps, mean 814 ps
-     - 531 to 677 ps, mean 592 ps
-   * - clock-gate clock pins at the top (134)
-     - 652 to 820 ps, mean 739 ps
-     - 475 to 631 ps, mean 550 ps
+     - 475 to 498 ps, mean 491 ps
+     - 302 to 316 ps, mean 312 ps
+   * - clock-gate clock pins at the top (133)
+     - 376 to 411 ps, mean 396 ps
+     - 245 to 268 ps, mean 255 ps
    * - skew across both levels
-     - 247 ps
-     - 191 ps
+     - 85 ps
+     - 56 ps
 
-The tree was balanced on placement parasitics, where every tap and the
-tiles stood at about 436 ps at SS, the tiles 40 ps after the spine
-(``TILE_CLOCK_LATE``). On the route the western taps arrive 160 ps after
-the eastern ones, because the trunk's route detoured through the spine on
-M4 and M5, so these figures are not the design's intent. Within one tap the
-tiles still stand 37 to 54 ps after the spine's registers at SS.
+The tree was balanced on placement parasitics, the tiles 40 ps after the
+spine (``TILE_CLOCK_LATE``). On the route, with the trunk's nets on M6 and
+M7, the eight taps arrive within 23 ps of each other at SS, and the tiles'
+registers stand 45 to 68 ps after the top's mean. The second route, whose
+trunk detoured through the spine on M4 and M5, had its western taps 160 ps
+after the eastern ones and 247 ps of skew across both levels
+(``runs/top_route_second.rst``).
 
 The clock gates sit at the root of their banks. The tree builder balances
 each gated branch by clocking its gate early, by the gate's delay and the

@@ -122,7 +122,8 @@ signoff-top-run:
 	$(call signoff_run,vpu_top,$(SIGNOFF_TOP_CONFIG))
 
 # The project's own checks, on the routed netlists too. A failing check that
-# signoff/pending lists is pending.
+# signoff/pending lists is pending. The detail is a failing check's first FAIL
+# line, else its log's last line.
 signoff-checks:
 	@mkdir -p $(signoff_dir)/checks $(signoff_status); \
 	for check in $(own_checks); do \
@@ -133,7 +134,9 @@ signoff-checks:
 			result=FAIL; \
 		fi; \
 		listed=$$(awk -v key=$$check '$$1 == key' signoff/pending); \
-		detail=$$(grep -v '^make' $$log | tail -n 1); \
+		detail=; \
+		if [ $$result = FAIL ]; then detail=$$(grep -m 1 ': FAIL' $$log); fi; \
+		[ -n "$$detail" ] || detail=$$(grep -v '^make' $$log | tail -n 1); \
 		if [ $$result = FAIL ] && [ -n "$$listed" ]; then \
 			result=pending; \
 		elif [ -n "$$listed" ]; then \

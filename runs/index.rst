@@ -250,6 +250,16 @@ area the standard-cell area in um2 without taps and fill.
      -
      -
      - ``top_route_fifth.rst``
+   * - top, sixth: the tiles' M5 obstruction as the top's own for global route; the first complete ``make signoff``
+     - top
+     - ECO, detailed route; views; whole sign-off
+     - -0.054
+     - -2.28
+     - +0.029
+     - 0
+     - 0
+     - 1,704
+     - ``top_route_sixth.rst``
 
 Records that decided something without a layout: ``sizing.rst`` (cell
 counts and the register-file depth) and ``bench.rst`` (throughput window and

@@ -16,21 +16,19 @@ The lane tile is **signed off**: its whole `signoff` run inside
 clock gate on SLVT, and the run with `--record` after it ended SIGNOFF PASS
 (26 passed; setup +8.5 ps at SS, hold +3.6 ps at FF;
 [runs/tile_eco_second.rst](runs/tile_eco_second.rst), figures in
-[runs/signoff.csv](runs/signoff.csv)). The top is **not signed off**. Its
-last whole `signoff` run is on its second route, which missed setup by
-738 ps, hold by 85 ps and slew on 851 pins
-([runs/top_route_second.rst](runs/top_route_second.rst)). Its third and
-fourth runs were stopped in detailed route and in global route's repair
-([runs/top_route_third.rst](runs/top_route_third.rst)). The fourth's worst
-path was a load mantissa wire that the global router had run along the
-spine on M2 and M4 with 1.5 mm of detours. The fifth run typed the 1,024
-mantissa wires for the router's M6-M7 range and cut the spine's M2 and M4,
-first along the whole spine (not converged after forty rounds) and then at
-its west end, which overflowed over the first tile pair, where the router
-gives M6 three tracks a gcell; both global routes were stopped
-([runs/top_route_fifth.rst](runs/top_route_fifth.rst)), so `make signoff`
-has not yet completed once. The leakage-recovery ECO has not
-started.
+[runs/signoff.csv](runs/signoff.csv)); it passed again (27 checks) inside
+the `make signoff` of commit `5d6f00e`. The top is **not signed off**.
+`make signoff` completed for the first time at commit `5d6f00e`: the top's
+sixth run, from the fifth run's tree, ended global route without overflow
+once the router no longer halved M6 over the tiles, routed with 0 markers,
+and its whole `signoff` run passed DRC, LVS, IR, clocks and hold at every
+corner, with two misses left: setup -54.4 ps at SS on `rst_n` and `stall`
+into the port column's clock-gate enables, and slew on 350 pins, 348 of
+them the far ends of the longest mantissa wires, which need repeaters
+([runs/top_route_sixth.rst](runs/top_route_sixth.rst)). The
+leakage-recovery ECO has not started.
+
+![The routed top's M6 and M7: the mantissa wires leave the port column on the west edge over the tile rows and drop to their tile pairs](runs/vpu_top_route.png)
 
 ## Targets and measured results
 
@@ -41,28 +39,27 @@ started.
 | Mutants caught | 26 of 30, 14 of 20 in control | tile 30 of 30 and 18 of 20, top 28 of 30 and 20 of 20 | `signoff --only mutants` ([doc/verification.rst](doc/verification.rst)) |
 | Coverage | 90% of lines and branches | 100%, 100% | tile ECO's `signoff` |
 | Clock, tile | 1.176 ns at SS, 35 ps uncertainty, 5% OCV | setup +8.5 ps at SS, hold +3.6 ps at FF | [runs/tile_eco_second.rst](runs/tile_eco_second.rst) |
-| Clock, top | the same | setup -738 ps at SS, hold -85 ps at FF, port skew 140 ps; flat across both levels: setup -805 ps, hold -85 ps | [runs/top_route_second.rst](runs/top_route_second.rst) |
+| Clock, top | the same | setup -54.4 ps at SS, +37.1 at TT, +86.6 at FF; hold +9.8 ps at FF; port skew within its limit; flat across both levels: setup -124 ps at SS, hold +3 ps | [runs/top_route_sixth.rst](runs/top_route_sixth.rst) |
 | Tile size | about 22,000 cells (plan's estimate) | 16,978 synthesized, 16,685 after the ECO, at 24 register-file entries | `flow/vt_report.py` on the signed-off tile |
 | Spine size | about 14,000 cells (plan's estimate) | 6,334 synthesized, 9,694 placed, port column included | [runs/sizing.rst](runs/sizing.rst) |
 | Tile utilization | 62% | 62.75% of the final placement | `make utilization`, tile ECO |
 | Channels | at most 10 um | 2.16 um between tiles, 4.32 um east of the port column | `make check-floorplan-placed` |
 | Layers | tile M1 to M5, top M1 to M7, M8 and M9 for supplies | both levels routed within their layers | both levels' `signoff` |
-| Routing | no router marker, DRC or LVS error | tile 0 markers, DRC and LVS clean; top 0 markers, LVS clean | [runs/tile_eco_second.rst](runs/tile_eco_second.rst), [runs/top_route_second.rst](runs/top_route_second.rst) |
-| Global route | no overflow | tile 0; top 144 in the spine on the second route (detailed route then 0 markers), 15 on the third, 34 on the fourth, 131,173 over the first tile pair on the fifth | [runs/top_route_second.rst](runs/top_route_second.rst), [runs/top_route_third.rst](runs/top_route_third.rst), [runs/top_route_fifth.rst](runs/top_route_fifth.rst) |
+| Routing | no router marker, DRC or LVS error | tile 0 markers, DRC and LVS clean; top 0 markers, DRC and LVS clean | [runs/tile_eco_second.rst](runs/tile_eco_second.rst), [runs/top_route_sixth.rst](runs/top_route_sixth.rst) |
+| Global route | no overflow | tile 0; top 0 on the sixth run (144 on the second, 131,173 on the fifth, before the router kept M6 whole over the tiles) | [runs/top_route_sixth.rst](runs/top_route_sixth.rst), [runs/top_route_fifth.rst](runs/top_route_fifth.rst) |
 | Scan | full scan, chains by location | tile 4 chains of 404 to 406 flip-flops; top 32 chains of up to 863 through both levels, each through its two tile chains; the shift simulation passes on both final netlists | `checks/scan_shift` |
 | Vt mix after the recovery ECO | SLVT at most 25%, RVT at least 35% | no ECO yet; the signed-off tile has 14.5% SLVT and 66.9% RVT of cells | `flow/vt_report.py` |
-| IR drop | 1% in the tile, 2% at the top | tile 0.14%; top VDD within the limit, VSS broken at one spine cell (2.61 V), bumps on a 43.2 um pitch | both levels' `signoff` |
-| Power | reported at the signed-off period | tile 5.85 mW on the workload at TT | the tile's signed-off run |
+| IR drop | 1% in the tile, 2% at the top | tile 0.14%; top VDD 1.97% and VSS 1.80% (13.8 and 12.6 mV), bumps on a 43.2 um pitch | both levels' `signoff`, [runs/top_route_sixth.rst](runs/top_route_sixth.rst) |
+| Power | reported at the signed-off period | tile 5.85 mW on the workload at TT; top 105.8 mW, each tile counted at its own 5.85 mW | the tile's signed-off run, the top's sixth run |
 
 Every figure above comes from the runs recorded in `runs/` (table in
 [runs/index.rst](runs/index.rst)), on the RTL of commit `b20552a`. The
 tile's come from its whole `signoff` run inside `make signoff` at commit
 `9354958` (the fourth route of the flow of commit `4d8f393`, rebuilt
 unchanged from the flow of commit `4c175ef`, and the ECO of commit
-`cd362d7`); the top's from its second route, on the
-flow of commit `009d1f6`, and its third and fourth runs on the flows of
-commits `4c175ef` and `7f696d0`. The top's fifth run, on the flow of commit
-`9354958`, was stopped in global route; only its overflow is given above.
+`cd362d7`); the top's from its sixth run, inside the first complete
+`make signoff`, at commit `5d6f00e` (placement and tree of the flow of
+commit `9354958`, route and ECO of commit `5d6f00e`).
 
 ## Status
 
@@ -82,29 +79,30 @@ Closed:
 - synthesis, floorplan, power grid, scan stitching and placement of both
   levels; the tile's clock tree, route, slew, setup and hold ECO, GDS and
   hand-off views, signed off (SIGNOFF PASS, figures in `runs/signoff.csv`);
-- the top's clock trunk, balanced against the routed tile's views, its
-  route (0 markers, LVS clean), GDS, hand-off views and a whole `signoff`
-  run;
+- the top's clock trunk, balanced against the routed tile's views (taps
+  within 23 ps at SS on the route, 85 ps of skew across both levels), its
+  global route without overflow, route (0 markers), ECO, GDS, hand-off
+  views and a whole `signoff` run with DRC, LVS, IR, clocks and hold
+  passing;
 - the project's own checks (four-state, scan shift, utilization, Vt shares,
   flat timing), each seen to fail on a bad input and run on both levels'
   final netlists;
-- the `make views` and `make signoff` targets.
+- the `make views` and `make signoff` targets; `make signoff` has
+  completed once, at commit `5d6f00e`, from the cached tile and the top's
+  tree to the summary (`build/signoff/summary.txt`, quoted in
+  [runs/top_route_sixth.rst](runs/top_route_sixth.rst)).
 
 Open, with every known miss and its figure in `signoff/pending`:
-- a first complete `make signoff`. At commit `7f696d0` its top part was
-  stopped in the fourth run's global-route repair; at commit `9354958` it
-  rebuilt the tile with its new ECO (signed off) and the top from
-  synthesis, and the top's fifth global route was stopped at 131,173 of
-  overflow. The mantissa wires need room at the spine's west end as well
-  as over the first tile pair, where the global router reserves 45% of M6
-  over the tiles, whose LEF has nothing on M6; why is not yet read. With
-  the clock layer range and no cut, M6 and M7 overflowed as much, so the
-  wires go back to the signal range next
-  ([runs/top_route_fifth.rst](runs/top_route_fifth.rst));
-- the top's ECO: a trial on the second route left setup at -234 ps on the
-  load mantissa wires and found no room beside the port column for the
-  hold buffers that its detoured trunk called for
-  ([runs/top_route_third.rst](runs/top_route_third.rst));
+- the top's setup at SS, -54.4 ps: `rst_n` and `stall` enter at the east
+  edge and cross the whole spine to the port column's clock-gate enables,
+  whose clock comes early; the repair could not rebuffer that path
+  (`RSZ-0075`);
+- the top's slew: 348 far ends of the longest mantissa wires over the
+  0.32 ns limit (up to 1.10 ns). A 366 um wire almost all on M6 still
+  reaches 0.75 ns, so every wire over about 200 um needs a repeater in the
+  spine, from placement;
+- the top's IR drop is within its limit with little margin (VDD 1.97%
+  against 2%);
 - the leakage-recovery ECO with its Vt mix.
 
 ## Using the repository
