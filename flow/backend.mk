@@ -158,8 +158,17 @@ backend_top_cts_flow := flow/vpu_top/cts_pre.tcl flow/vpu_top/cts_post.tcl flow/
 # tiles' M5 obstruction as the top's own, which keeps M6 whole over them
 # (flow/vpu_top/tile_obstructions.tcl).
 mantissa_settings = MANTISSA_WIRES=1024 TILE_COUNT=16
+#
+# The top's layer assignment is resistance-aware: on the sixth route the
+# worst setup path (rst_n into the port column's clock-gate enables, -54 ps
+# at sign-off) ran a 110 um wire entirely on M2. On the sixth run's tree,
+# with the stage's repair, the global route's parasitics then gave the
+# functional setup -0.00 ps in place of -37.9, and 129 slew misses in place
+# of 206 (runs/top_route_sixth.rst). The ECO's incremental route does the
+# same (flow/vpu_top/eco_repair.tcl).
+top_grt_settings = ENABLE_RESISTANCE_AWARE=1
 backend_top_route_settings = PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/vpu_top/route_layers.tcl \
-	POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/vpu_top/route_post.tcl $(mantissa_settings) \
+	POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/vpu_top/route_post.tcl $(mantissa_settings) $(top_grt_settings) \
 	ROUTE_ALLOW_CONGESTION=1 SKIP_ANTENNA_REPAIR=1 GLOBAL_ROUTE_ARGS='-congestion_iterations 30 -verbose' \
 	SKIP_INCREMENTAL_REPAIR=0
 backend_top_route_flow := flow/vpu_top/route_layers.tcl flow/vpu_top/route_post.tcl flow/vpu_top/mantissa_layers.tcl \
@@ -203,10 +212,11 @@ ECO_HOLD_BUFFER_PERCENT ?= 40
 $(backend_top)/eco.sum: flow/eco_repair.tcl flow/vpu_top/eco_repair.tcl flow/route_trial.tcl \
 		flow/vpu_top/mantissa_layers.tcl flow/vpu_top/tile_obstructions.tcl FORCE | $(backend_top)/final.done
 	$(call checksum,$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_REPAIR) $(ECO_TOP_LATE_GATES) $(ECO_LATE_CELL) \
-		$(ECO_HOLD_BUFFER_PERCENT) $(mantissa_settings),$(backend_top)/final.done)
+		$(ECO_HOLD_BUFFER_PERCENT) $(mantissa_settings) $(top_grt_settings),$(backend_top)/final.done)
 $(backend_top)/eco.done: $(backend_top)/eco.sum
 	$(call backend_eco,vpu_top,$(TOP_SDC),$(ECO_TOP_LATE_GATES),flow/vpu_top/eco_repair.tcl,\
-		ROUTE_ALLOW_CONGESTION=1 ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT) $(mantissa_settings))
+		ROUTE_ALLOW_CONGESTION=1 ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT) $(mantissa_settings) \
+		$(top_grt_settings))
 	cp $< $@
 eco-top: $(backend_top)/eco.done
 

@@ -195,15 +195,62 @@ mantissa wires leave the port column on M6 over the rows and drop on M7
 at their tile pairs, as the plan has it, while a share of them runs along
 the spine.
 
+Resistance-aware layer assignment, at global route
+--------------------------------------------------
+
+The worst setup path's 110 um wire from ``place4435`` to ``rebuffer8246``
+ran entirely on M2 in the final DEF, and took 59 ps with 181 ps of slew;
+the next wire before it, 129 um, was on M6. Two global routes of the
+sixth run's tree ran with the route stage's own settings and repair (four
+threads each, CPUs 0-3 and 4-7), timed in the same session on global
+route's parasitics with ``scan_en`` held low, one as committed and one
+with ``ENABLE_RESISTANCE_AWARE=1`` (``global_route -resistance_aware``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer assignment
+     - global route
+     - demand
+     - setup endpoints before repair
+     - hold buffers
+     - functional setup after repair
+     - slew misses
+   * - as committed
+     - 83 s, overflow 0
+     - 821,099
+     - 61
+     - 121
+     - -37.9 ps (TNS -896 ps), the store clock-gate enables
+     - 206
+   * - resistance-aware
+     - 372 s, overflow 0
+     - 802,449
+     - 24
+     - 15
+     - -0.00 ps, worst endpoint lane 0's ``pk_shift[3]`` at +0.37 ps
+     - 129
+
+Both are estimates on global route's parasitics, not on extracted wires
+(the committed route's -37.9 ps came out at -54.4 ps after the detailed
+router and the ECO). The route stage and the top's ECO now take the
+resistance-aware layer assignment (``flow/backend.mk``,
+``flow/vpu_top/eco_repair.tcl``). The slew misses stay: they are the long
+mantissa wires.
+
 Next
 ----
 
-- A repeater in the spine for every mantissa wire over about 200 um, from
-  placement (``mantissa_drivers.tcl``), judged at global route on the
-  estimated slew of the far ends before the detailed router runs.
-- The port column's clock-gate enables from ``rst_n`` and ``stall``: a
-  buffered path along the spine that the repair can size, or the gates
-  clocked later by the ECO (``ECO_TOP_LATE_GATES``). Read on the ECO's
-  database: the 520 registers behind the load gates have +66.7 ps of setup
-  and +0.8 ps of hold into them, +188.6 ps of setup out; the 520 behind the
-  store gates +51.6 ps and +10.9 ps into them, +302.2 ps out.
+- A repeater for every mantissa wire over about 200 um. One in the spine
+  drags its wire into the spine (why ``mantissa_drivers.tcl`` places
+  none); a column of repeaters in a channel between two tile pairs, within
+  the specification's 10 um, would keep the wires on their rows. Judged at
+  global route on the estimated slew of the far ends before the detailed
+  router runs.
+- The route, ECO and sign-off again with the resistance-aware layer
+  assignment. If the port column's clock-gate enables still miss, the
+  gates can be clocked later by the ECO (``ECO_TOP_LATE_GATES``). Read on
+  the ECO's database: the 520 registers behind the load gates have
+  +66.7 ps of setup and +0.8 ps of hold into them, +188.6 ps of setup
+  out; the 520 behind the store gates +51.6 ps and +10.9 ps into them,
+  +302.2 ps out.

@@ -25,6 +25,8 @@ if {[info commands repair_timing_default] eq ""} {
 # again once it has ended. The incremental global route also sees the
 # tiles' M5 obstruction as the top's own, as the route stage did
 # (tile_obstructions.tcl), and the detailed router the tiles' own master.
+# With ENABLE_RESISTANCE_AWARE=1 its layer assignment is resistance-aware,
+# as the route stage's is (flow/backend.mk).
 source [file join $script_dir mantissa_layers.tcl]
 source [file join $script_dir tile_obstructions.tcl]
 if {[info commands set_routing_layers_default] eq ""} {
@@ -37,6 +39,10 @@ if {[info commands set_routing_layers_default] eq ""} {
   proc global_route {args} {
     if {"-start_incremental" in $args} {
       tiles_for_global_route
+    }
+    if {"-end_incremental" in $args && [info exists ::env(ENABLE_RESISTANCE_AWARE)]
+        && $::env(ENABLE_RESISTANCE_AWARE) eq "1"} {
+      lappend args -resistance_aware
     }
     global_route_eco {*}$args
     if {"-end_incremental" in $args} {
