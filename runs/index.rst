@@ -260,6 +260,16 @@ area the standard-cell area in um2 without taps and fill.
      - 0
      - 1,704
      - ``top_route_sixth.rst``
+   * - top, trial: repeater bay between tile columns 3 and 4, resistance-aware layer assignment (a copy of the flow)
+     - top
+     - global route
+     - +0.001
+     -
+     -
+     - 0
+     -
+     -
+     - ``top_route_sixth.rst``
 
 Records that decided something without a layout: ``sizing.rst`` (cell
 counts and the register-file depth) and ``bench.rst`` (throughput window and

@@ -238,15 +238,65 @@ resistance-aware layer assignment (``flow/backend.mk``,
 ``flow/vpu_top/eco_repair.tcl``). The slew misses stay: they are the long
 mantissa wires.
 
+Repeater bay, a trial at global route
+-------------------------------------
+
+A trial on a copy of the flow, not in this commit: a 5.4 um channel
+between tile columns 3 and 4 (x = 201.15 to 206.55 um) in place of the
+2.16 um one, the die 3.24 um wider (399.438 x 187.92 um, +0.8%), a region
+over the channel, and in ``mantissa_drivers.tcl`` one BUFx12f in that
+region for each of the 512 mantissa wires to a tile pin east of it
+(lanes 4 to 7 and 12 to 15). It takes over the wire's far end, so each
+wire becomes two dont_touch wires of about 200 um at most, and both are
+typed for the M6-M7 range like the others (1,536 wires). The wires cross
+the channel at their own row's height, so the repeaters need no detour to
+the spine. Detailed placement first failed on one repair buffer
+(``DPL-0036``, ``wire4080`` over tile 11, 29 um from the nearest row), and
+passed with ``-max_displacement {500 400}``.
+
+From placement (seven threads, CPUs 8-14) through the tree and a global
+route with the route stage's settings, its repair and the resistance-aware
+layer assignment, timed on global route's parasitics with ``scan_en`` held
+low:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow
+     - overflow
+     - functional setup after repair
+     - slew misses
+     - worst mantissa slew
+   * - sixth run's tree, as committed at ``5d6f00e``
+     - 0
+     - -37.9 ps
+     - 206
+     -
+   * - sixth run's tree, resistance-aware
+     - 0
+     - -0.00 ps
+     - 129
+     -
+   * - repeater bay, resistance-aware
+     - 0
+     - +0.83 ps
+     - 0 (worst ``place3263/A``, 314.7 ps)
+     - 198 ps, at a repeater's input
+
+At placement the trial's sign-off view had 0.000 ns of setup with ideal
+clocks, and global route took 7 minutes 11 s. These are estimates: on the
+committed flow, global route's parasitics gave 206 slew misses where the
+extracted route gave 350, and the worst far end came out at 1.10 ns.
+The change is kept out of this commit because a whole run of the
+committed flow was going on meanwhile, whose stages read these files.
+
 Next
 ----
 
-- A repeater for every mantissa wire over about 200 um. One in the spine
-  drags its wire into the spine (why ``mantissa_drivers.tcl`` places
-  none); a column of repeaters in a channel between two tile pairs, within
-  the specification's 10 um, would keep the wires on their rows. Judged at
-  global route on the estimated slew of the far ends before the detailed
-  router runs.
+- The repeater bay above, into the flow, the floorplan check and the
+  specification's floorplan, then through the detailed router and
+  sign-off: the estimate leaves the far ends about 120 ps below the limit,
+  against 206 misses on the committed flow's estimate.
 - The route, ECO and sign-off again with the resistance-aware layer
   assignment. If the port column's clock-gate enables still miss, the
   gates can be clocked later by the ECO (``ECO_TOP_LATE_GATES``). Read on

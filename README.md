@@ -96,11 +96,18 @@ Open, with every known miss and its figure in `signoff/pending`:
 - the top's setup at SS, -54.4 ps: `rst_n` and `stall` enter at the east
   edge and cross the whole spine to the port column's clock-gate enables,
   whose clock comes early; the repair could not rebuffer that path
-  (`RSZ-0075`);
+  (`RSZ-0075`), and one of its wires ran 110 um on M2. With the
+  resistance-aware layer assignment of commit `9213d49`, a global route
+  of the same tree gave -0.00 ps on its own parasitics; the route, ECO and
+  sign-off on that flow are not yet recorded;
 - the top's slew: 348 far ends of the longest mantissa wires over the
   0.32 ns limit (up to 1.10 ns). A 366 um wire almost all on M6 still
-  reaches 0.75 ns, so every wire over about 200 um needs a repeater in the
-  spine, from placement;
+  reaches 0.75 ns, so every wire over about 200 um needs a repeater. A
+  trial on a copy of the flow, not in the repository, put 512 repeaters in
+  a 5.4 um channel between tile columns 3 and 4 (die 0.8% wider): on
+  global route's parasitics it left no slew miss (worst mantissa end
+  198 ps) and setup at +0.8 ps
+  ([runs/top_route_sixth.rst](runs/top_route_sixth.rst));
 - the top's IR drop is within its limit with little margin (VDD 1.97%
   against 2%);
 - the leakage-recovery ECO with its Vt mix.
