@@ -151,13 +151,14 @@ backend_top_cts_flow := flow/vpu_top/cts_pre.tcl flow/vpu_top/cts_post.tcl flow/
 # placement estimate gave +30 ps (runs/top_route_third.rst). The ECO on the
 # routed top then repairs what the routed wires leave.
 #
-# The 1,024 load and store mantissa wires are routed on M6 and M7
+# The 1,536 load and store mantissa wires (1,024 bits, 512 of them cut by a
+# repeater in the bay) are routed on M6 and M7
 # (flow/vpu_top/mantissa_layers.tcl, route_layers.tcl): on the fourth
 # route they ran along the spine on M2 and M4, and the wire into lane 13
 # reached -1.58 ns (runs/top_route_fifth.rst). Global route sees the 16
 # tiles' M5 obstruction as the top's own, which keeps M6 whole over them
 # (flow/vpu_top/tile_obstructions.tcl).
-mantissa_settings = MANTISSA_WIRES=1024 TILE_COUNT=16
+mantissa_settings = MANTISSA_WIRES=1536 TILE_COUNT=16
 #
 # The top's layer assignment is resistance-aware: on the sixth route the
 # worst setup path (rst_n into the port column's clock-gate enables, -54 ps

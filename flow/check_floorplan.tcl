@@ -201,6 +201,35 @@ if {$design eq "vpu_top"} {
   if {$intruders == 0} {
     pass "no cell in a tile's keep-out"
   }
+
+  # repeater bay: every mantissa repeater stands inside it, and there are
+  # as many as the flow placed
+  set bay_group [$block findGroup repeater_bay]
+  if {$bay_group eq "NULL"} {
+    miss "no repeater bay"
+  } else {
+    set bay_box [lindex [[$bay_group getRegion] getBoundaries] 0]
+    set repeaters 0
+    set outside 0
+    foreach inst [$block getInsts] {
+      if {![string match mantissa_rep_* [$inst getName]]} {
+        continue
+      }
+      incr repeaters
+      set box [$inst getBBox]
+      if {[$box xMin] < [$bay_box xMin] || [$box xMax] > [$bay_box xMax]} {
+        incr outside
+        if {$outside <= 5} {
+          miss "repeater [$inst getName] outside the bay"
+        }
+      }
+    }
+    if {$repeaters != $::env(MANTISSA_REPEATERS)} {
+      miss "$repeaters repeaters in the bay, not $::env(MANTISSA_REPEATERS)"
+    } elseif {$outside == 0} {
+      pass [format "%d repeaters inside the bay, %.2f um wide" $repeaters [um [$bay_box dx]]]
+    }
+  }
 }
 
 # scan chains

@@ -21,3 +21,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0                # scan shift at 100 MHz
 uncertainty_ns = [0.010, 0.035]
+
+# Outline from RTL freeze: the frozen tile's cells at 62% utilization,
+# with its supply ring and pin strip
+[[goal]]
+figure = "die_area_um2"
+max = 3820

@@ -77,3 +77,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_vector_ops_per_cycle"
 min = 1.0
+
+# Outline from RTL freeze: sixteen tiles at 62% utilization, the port column,
+# the channels and the spine, with room for one repeater channel of at most
+# 8 um between tile columns
+[[goal]]
+figure = "die_area_um2"
+max = 76000

@@ -24,10 +24,11 @@ export ADDITIONAL_GDS = $(TILE_GDS)
 
 # floorplan
 # West to east: pin margin, port column (5.022 um), a 4.32 um channel,
-# eight tiles (46.224 um) with 2.16 um channels, then the tiles' 1.08 um
+# eight tiles (46.224 um) with 2.16 um channels, except that a 5.4 um
+# repeater bay stands between tile columns 3 and 4, then the tiles' 1.08 um
 # halo. South to north: lower row (82.62 um), spine (21.6 um), upper row.
-export DIE_AREA = 0 0 396.198 187.92
-export CORE_AREA = 0.432 0.54 395.766 187.38
+export DIE_AREA = 0 0 399.438 187.92
+export CORE_AREA = 0.432 0.54 399.006 187.38
 export REMOVE_ABC_BUFFERS = 1
 export FOOTPRINT_TCL = $(block_dir)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(flow_dir)/scan_swap.tcl
@@ -38,16 +39,32 @@ export MACRO_ROWS_HALO_Y = 0.54
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# repeater bay (floorplan.tcl, mantissa_drivers.tcl)
+# The 512 mantissa wires to tile columns 4 to 7 each take one BUFx12f
+# (1.458 um wide) in the bay. The bay's 692 rows of 5.4 um hold three such
+# cells a row, so the repeaters fill about a quarter of it and leave room
+# for its tap cells and for the repair buffers that legalisation moves
+# there; 5.4 um is the width of the trial that placed and routed globally
+# without a slew miss (runs/top_route_sixth.rst).
+export MANTISSA_BAY_AFTER = 3
+export MANTISSA_BAY_WIDTH = 5.4
+export MANTISSA_REPEATER_CELL = BUFx12f_ASAP7_75t_L
+export MANTISSA_REPEATERS = 512
+
 # placement
 # With the port column fenced, routability-driven global placement diverged
 # (overflow back up to 0.95 after the fence had converged).
 export GPL_ROUTABILITY_DRIVEN = 0
-# Every load and store mantissa wire gets a driver at each end and no
-# repeaters, which could only stand in the spine (mantissa_drivers.tcl).
+# Every load and store mantissa wire gets a driver at each end and, to the
+# far half of the row, one repeater in the bay (mantissa_drivers.tcl).
 export PRE_GLOBAL_PLACE_TCL = $(block_dir)/mantissa_drivers.tcl
 export MANTISSA_DRIVER_CELL = BUFx6f_ASAP7_75t_L
 export MANTISSA_FAR_DRIVER_CELL = BUFx12f_ASAP7_75t_L
 export MANTISSA_FAR_X = 250
+# Placement's repair leaves buffers on long wires over the tiles, and the
+# stock displacement could not take one of them out to a channel (DPL-0036
+# on the bay's trial), so detailed placement may move a cell across a tile.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {500 400}
 export POST_GLOBAL_PLACE_TCL = $(block_dir)/place_post.tcl
 export POST_RESIZE_TCL = $(flow_dir)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(flow_dir)/place_repair.tcl

@@ -20,6 +20,21 @@ set column_channel 4.32
 set channel 2.16
 set column_east [expr {$core_west + $column_width}]
 
+# repeater bay
+# The load and store mantissa wires run east from the column over the tile
+# rows, and those to the far half of each row are too long for one driver
+# (up to 1.10 ns of slew at SS over 352 um, runs/top_route_sixth.rst). The
+# bay takes the place of the channel after tile column MANTISSA_BAY_AFTER,
+# the middle of the row, so that each wire to the far half gets a repeater
+# there and no unrepeated segment is much longer than half a row. Its width,
+# MANTISSA_BAY_WIDTH, is set in config.mk from the number of repeaters.
+set bay_after $::env(MANTISSA_BAY_AFTER)
+set bay_width $::env(MANTISSA_BAY_WIDTH)
+if {$bay_after < 0 || $bay_after > 6 || $bay_width < $channel} {
+  utl::error FLW 1012 "Repeater bay after tile column $bay_after, $bay_width um wide: not between columns or narrower\
+    than a channel."
+}
+
 # tiles
 # Lane k sits in column k mod 8, the upper row holding lanes 0 to 7. The
 # lower row is mirrored about x so that its pins face the spine too.
@@ -32,6 +47,9 @@ foreach inst [$block getInsts] {
     utl::error FLW 920 "No lane number in tile instance [$inst getName]."
   }
   set x [expr {$column_east + $column_channel + ($lane % 8) * ($tile_width + $channel)}]
+  if {$lane % 8 > $bay_after} {
+    set x [expr {$x + $bay_width - $channel}]
+  }
   if {$lane < 8} {
     place_macro -macro_name [$inst getName] -location [list $x [expr {$core_north - $tile_height}]] \
       -orientation R0
@@ -44,7 +62,7 @@ foreach inst [$block getInsts] {
 if {$placed != 16} {
   utl::error FLW 921 "Found $placed lane tiles, expected 16."
 }
-set tiles_east [expr {$column_east + $column_channel + 8 * $tile_width + 7 * $channel}]
+set tiles_east [expr {$column_east + $column_channel + 8 * $tile_width + 6 * $channel + $bay_width}]
 if {$tiles_east > $core_east} {
   utl::error FLW 922 "The tiles end at x = $tiles_east um, beyond the core's east edge at $core_east um."
 }
@@ -73,6 +91,16 @@ foreach inst $port_cells {
   $group addInst $inst
 }
 utl::info FLW 925 "Fenced [llength $port_cells] port cells into the west column."
+
+# The bay's region is inclusive: its repeaters must stand in it, and repair
+# buffers may use the rest of it.
+set bay_west [expr {$column_east + $column_channel + ($bay_after + 1) * $tile_width + $bay_after * $channel}]
+set bay_east [expr {$bay_west + $bay_width}]
+set bay [odb::dbRegion_create $block repeater_bay]
+$bay setRegionType INCLUSIVE
+odb::dbBox_create $bay [expr {round($bay_west * $dbu)}] [$core yMin] [expr {round($bay_east * $dbu)}] [$core yMax]
+odb::dbGroup_create $bay repeater_bay
+utl::info FLW 1013 "Repeater bay from x = $bay_west to $bay_east um."
 
 # pins
 # Load and store data enter on the west edge beside the lane's row, lanes

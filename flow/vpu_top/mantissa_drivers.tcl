@@ -4,16 +4,23 @@
 # Each mantissa bit is one long wire over its own tile row, with a driver
 # at each end: in the column beside the load register, and beside the
 # tile's pin for the store. The wire is kept from further buffering
-# (dont_touch). Repeaters could only stand in the spine, and then the
-# 1,024 wires would run along the spine too: on the earlier placement they
-# were 639 of the 1,201 nets within the spine at x = 150 um. Each path has
-# a whole cycle, so only the slew at the far end counts. A wire whose tile
-# pin lies east of MANTISSA_FAR_X (um; the column is on the west edge) gets
-# the stronger MANTISSA_FAR_DRIVER_CELL: with BUFx6f, the wires of lanes 7
-# and 15 reached 320 to 374 ps of slew at SS on an all-M6 estimate. The
-# column's registers are not placed yet, so the pin's x stands for the
-# wire's length.
-global block driver_master far_master port_group
+# (dont_touch), so that the placer does not pull its buffers into the
+# spine: on an earlier placement, 639 of the 1,201 nets within the spine at
+# x = 150 um were mantissa wires. Each path has a whole cycle, so only the
+# slew at the far end counts. A wire whose tile pin lies east of
+# MANTISSA_FAR_X (um; the column is on the west edge) gets the stronger
+# MANTISSA_FAR_DRIVER_CELL: with BUFx6f, the wires of lanes 7 and 15
+# reached 320 to 374 ps of slew at SS on an all-M6 estimate. The column's
+# registers are not placed yet, so the pin's x stands for the wire's
+# length.
+#
+# A wire to a tile pin east of the repeater bay (floorplan.tcl) also gets
+# one MANTISSA_REPEATER_CELL in the bay, which takes over the wire's far
+# end. Without them the 348 wires over about 200 um ended with up to
+# 1.10 ns of slew at SS, and a 366 um wire almost all on M6 with 0.75 ns
+# (runs/top_route_sixth.rst). The bay's region holds each repeater to the
+# bay; the placer chooses its height.
+global block driver_master far_master port_group bay_group bay_x rep_master
 set block [ord::get_db_block]
 set driver_master [[ord::get_db] findMaster $::env(MANTISSA_DRIVER_CELL)]
 if {$driver_master eq "NULL"} {
@@ -76,6 +83,45 @@ proc split_net {net loads name pin_x} {
   return $inst
 }
 
+# repeaters: a wire to a tile pin east of the bay gets one in the bay
+set bay_group [$block findGroup repeater_bay]
+if {$bay_group eq "NULL"} {
+  utl::error FLW 1014 "No repeater_bay group."
+}
+set rep_master [[ord::get_db] findMaster $::env(MANTISSA_REPEATER_CELL)]
+if {$rep_master eq "NULL"} {
+  utl::error FLW 1015 "No cell $::env(MANTISSA_REPEATER_CELL)."
+}
+set bay_box [lindex [[$bay_group getRegion] getBoundaries] 0]
+set bay_x [ord::dbu_to_microns [$bay_box xMax]]
+set ::repeaters 0
+proc add_repeater {driver pin_x kind number} {
+  if {$pin_x <= $::bay_x} {
+    return
+  }
+  set net [[$driver findITerm Y] getNet]
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend far $iterm
+    }
+  }
+  $net setDoNotTouch 0
+  set name mantissa_rep_${kind}_$number
+  set inst [odb::dbInst_create $::block $::rep_master $name]
+  set wire [odb::dbNet_create $::block ${name}_net]
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $wire
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $wire
+  }
+  $wire setDoNotTouch 1
+  $net setDoNotTouch 1
+  $::bay_group addInst $inst
+  incr ::repeaters
+}
+
 set loads_split 0
 set stores_split 0
 set ::far_drivers 0
@@ -107,6 +153,7 @@ foreach tile [$block getInsts] {
       }
       set driver [split_net $long [list $input] mantissa_load_$loads_split [pin_x $iterm]]
       $port_group addInst $driver
+      add_repeater $driver [pin_x $iterm] load $loads_split
       incr loads_split
     }
 
@@ -118,10 +165,16 @@ foreach tile [$block getInsts] {
           lappend loads $load
         }
       }
-      split_net $net $loads mantissa_store_$stores_split [pin_x $iterm]
+      set driver [split_net $net $loads mantissa_store_$stores_split [pin_x $iterm]]
+      add_repeater $driver [pin_x $iterm] store $stores_split
       incr stores_split
     }
   }
 }
+if {$::repeaters != $::env(MANTISSA_REPEATERS)} {
+  utl::error FLW 1016 "$::repeaters mantissa repeaters in the bay, expected $::env(MANTISSA_REPEATERS)."
+}
+utl::info FLW 996 "$::repeaters mantissa repeaters ($::env(MANTISSA_REPEATER_CELL)) in the bay, for the tile\
+  pins east of x = $bay_x um."
 utl::info FLW 993 "Mantissa wires with a driver at each end: $loads_split loads, $stores_split stores,\
   $::far_drivers of them to tile pins east of $::env(MANTISSA_FAR_X) um with $::env(MANTISSA_FAR_DRIVER_CELL)."

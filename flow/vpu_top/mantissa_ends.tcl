@@ -62,4 +62,4 @@ foreach inst [$block getInsts] {
   $inst setLocation $x $y
   incr moved
 }
-utl::info FLW 995 "Moved $moved mantissa wire end cells."
+utl::info FLW 1017 "Moved $moved mantissa wire end cells."

@@ -1,8 +1,8 @@
 # Mantissa wires on M6 and M7 in global route
 #
-# Each load and store mantissa wire (mantissa_drivers.tcl) runs unbuffered
-# from the port column to a cell beside its tile's pin in the spine, up to
-# 390 um. Over the tiles only M6 and M7 are free to the top, and M6 has
+# Each load and store mantissa wire (mantissa_drivers.tcl) runs from the
+# port column to a cell beside its tile's pin in the spine, up to 390 um,
+# with one repeater in the bay for the far half of the row. Over the tiles only M6 and M7 are free to the top, and M6 has
 # about a quarter of the average signal resistance the platform estimates
 # with (setRC.tcl); the plan takes these wires on M6 over their own row and
 # down on M7 to the pins. The global router instead ran them along the
@@ -25,11 +25,12 @@
 # mantissa_wires_type TYPE: sets every mantissa wire's signal type and
 # returns how many it set. The wires are the dont_touch nets that
 # mantissa_drivers.tcl made, named mantissa_load_N_net and
-# mantissa_store_N_net.
+# mantissa_store_N_net, and mantissa_rep_load_N_net and
+# mantissa_rep_store_N_net beyond a repeater.
 proc mantissa_wires_type {type} {
   set count 0
   foreach net [[ord::get_db_block] getNets] {
-    if {[regexp {^mantissa_(load|store)_[0-9]+_net$} [$net getName]]} {
+    if {[regexp {^mantissa_(rep_)?(load|store)_[0-9]+_net$} [$net getName]]} {
       if {![$net isDoNotTouch]} {
         utl::error FLW 960 "Mantissa wire [$net getName] is not dont_touch."
       }

@@ -10,19 +10,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 
 # One M8 pair runs along the middle of the spine; the rest follow at the
-# same pitch over the tile rows.
+# same pitch over the tile rows. At pitches of 10.8 um on M8 and 21.6 um on
+# M9 the drop reached 1.97% of VDD against the top's 2% (runs/top_route_sixth.rst),
+# about 30% of it in M8, 30% in M9 and 15% in the stacks down to M5. Half
+# those pitches double M8, M9 and the stacks, and the M9 straps under the
+# SoC's bumps stay where they were (a bump every fourth strap of a rail).
 set block [ord::get_db_block]
 set core_south [ord::dbu_to_microns [[$block getCoreArea] yMin]]
 set core_north [ord::dbu_to_microns [[$block getCoreArea] yMax]]
 set spine_middle [expr {($core_south + $core_north) / 2 - $core_south}]
-set m8_pitch 10.8
+set m8_pitch 5.4
 set m8_offset [expr {fmod($spine_middle - 2.1, $m8_pitch)}]
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.5
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch $m8_pitch -offset $m8_offset
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 4.0
 
 # V6 arrays at the stock cut pitch break the deck's cut spacing, and so do
 # V8 arrays, hence the wider pitches. A full array from M5 to M8 would span

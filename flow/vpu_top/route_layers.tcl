@@ -21,7 +21,7 @@ set_global_routing_layer_adjustment M4-M6 0.15
 set_routing_layers -signal M2-M7 -clock M6-M7
 
 # mantissa wires
-# The 1,024 load and store mantissa wires take the clock network's layer
+# The 1,536 load and store mantissa wires take the clock network's layer
 # range (mantissa_layers.tcl), which keeps them off the spine's M2 and M4,
 # where the fourth route had run them with up to 1.5 mm of detours. Typed
 # so, with the router's halved M6 over the tiles, they had overflowed M6
