@@ -159,6 +159,7 @@ floorplan-top: $(top)/floorplan.done
 
 $(top)/place.sum: $(top_flow) flow/place_repair.tcl flow/connect_supplies.tcl flow/vpu_top/place_post.tcl \
 		flow/vpu_top/port_column.tcl flow/vpu_top/mantissa_drivers.tcl flow/vpu_top/mantissa_ends.tcl \
+		flow/vpu_top/column_chains.tcl flow/vpu_top/place_repair.tcl flow/vpu_top/repair_guard.tcl \
 		flow/scan_stitch.tcl flow/vpu_top/paths.tcl $(place_reports) $(TOP_SDC) FORCE \
 		| $(top)/floorplan.done
 	$(call checksum,$(dont_use),$(top)/floorplan.done)
@@ -222,4 +223,5 @@ include tb/bench.mk
 include checks/checks.mk
 include flow/backend.mk
 include flow/views.mk
+include flow/leakage.mk
 include flow/signoff.mk

@@ -459,6 +459,36 @@ late. That path is the hardest in the design and is derived under Sizes and
 margins. Because every enable includes ``reset``, a reset acts during a
 stall.
 
+The port column is the exception. It stands on the west edge, about 400 um
+from the ``stall`` and ``rst_n`` pins on the east edge, and a clock gate's
+enable is due before the clock reaches the gate, about 100 ps ahead of the
+registers behind it. Through the gates, those two pins missed by 54 ps in
+the top's own timing and by 124 ps across both levels
+(runs/top_route_sixth.rst). So the column's registers take them at their D
+inputs instead, and the outcome at the ports is the same. A D input is due
+about 100 ps later than a gate's enable, and it costs each register an
+AND-OR gate, which the flow fences into the column beside its register (the
+column grew from 5.0 to 6.1 um for them). Those loads would slow the tree
+that also carries ``stall`` to the tiles, so each pin has its own chain of
+``BUFx12f`` along the middle of the spine to the column, at most 80 um a
+segment on M6 and M7 (``flow/vpu_top/column_chains.tcl``).
+
+.. list-table:: Port column enables
+   :header-rows: 1
+
+   * - Register
+     - Clock-gate enable
+     - Load condition at D
+   * - load register (``ld_mant``, ``d_load_exp``)
+     - ``ld_valid``
+     - ``!stall``
+   * - ``st_data``
+     - ``m1_store & !reset``
+     - ``rst_n & !stall``
+   * - ``st_valid``
+     - none (one register on the free clock)
+     - ``!rst_n | reset | !stall``
+
 Through a stall the slot holds ``st_valid`` and ``st_data``, and the store
 transfer happens in the first cycle in which ``st_valid`` is high and
 ``stall`` is low.
@@ -528,15 +558,19 @@ across the spine.
    * - channels between tiles
      - 2 to 4 um, no cells (the specification allows 10 um)
      - 2.16 um, and 4.32 um east of the column
+   * - repeater bay
+     - none
+     - 5.4 um between tile columns 3 and 4, full height
    * - west port column
      - about 5 um wide, full height
-     - 5 um, full height
+     - 6.1 um, full height
    * - spine height
      - about 16 um
      - 21.6 um
    * - die
      - about 430 x 220 um
-     - 396.198 x 187.92 um
+     - 400.518 x 187.92 um (75,265 um2, against the specification's
+       76,000 um2)
 
 The tile outline first followed the derivation below from the scan netlist
 at 24 entries (``runs/sizing.rst``). That tile routed at 55.4%, so the core
@@ -551,7 +585,16 @@ stay short.
 
 The load and store port registers stand in the west column beside their
 pins. Each tile's 64 mantissa wires leave the column on M6 over the tile's
-own row and drop to its pins on M7. The column's rows are narrower than 14 um,
+own row and drop to its pins on M7. A wire to the far half of a row is up to
+390 um long, and without a repeater its far end reached 1.10 ns of slew at
+SS against the 0.32 ns limit (``runs/top_route_sixth.rst``). Tiles can hold
+no top-level cell, so a 5.4 um repeater bay takes the place of the channel
+between tile columns 3 and 4, the middle of each row, and each of the 512
+wires to columns 4 to 7 gets one ``BUFx12f`` there. No unrepeated segment
+is then much longer than 200 um. Between the tiles' 1.08 um halos the bay
+leaves 3.2 um of each of its 616 rows, room for two such cells, so the
+repeaters take about 40% of it and leave room for its taps and for repair
+buffers. The bay widens the die by 3.24 um. The column's rows are narrower than 14 um,
 which the stock tap script skips, so the project's own script places their
 taps.
 
@@ -653,7 +696,7 @@ The drops of the two levels add, so the limit is shared out. The tile takes
 The top takes 2% (12.6 mV) from the source points to the tile pins, which
 the M8 and M9 mesh and the source pitch control.
 
-The source points stand for bumps on a 43.2 um pitch for each rail, two M9
+The source points stand for bumps on a 43.2 um pitch for each rail, four M9
 strap pitches, with the VDD and VSS bumps staggered so that neighbouring
 bumps are about 29 um apart. Each bump is three points on its M9 strap
 inside a 16 um pad. The top draws about 16 x 5.9 mW plus the spine's share,
@@ -661,8 +704,17 @@ about 1.4 W/mm2 (an estimate from the tile's power at TT). The sign-off tool's
 notes on this kit (``signoff help closing``, section on ASAP7 at 20,000
 cells and more) report 1.3% at a 50 um pitch and 1.6 W/mm2 with the same
 pad model, which scales to about 0.85% here. A 64.8 um pitch would
-scale to about 1.9% and leave no room under the 2%. The drop at this pitch
-has not been measured yet.
+scale to about 1.9% and leave no room under the 2%.
+
+With M8 straps at a 10.8 um pitch and M9 at 21.6 um, the top's drop was
+1.97% of VDD (``runs/top_route_sixth.rst``), with no margin left for the
+repeaters and the leakage-recovery ECO. Setting one layer's resistance to
+nearly zero in turn on that routed top showed where the drop lay: about
+30% in M8, 30% in M9 and 15% in the stacks from M8 down to the M5 straps
+and pins. The mesh now has M8 straps (1.6 um wide) at a 5.4 um pitch and
+M9 straps at 10.8 um, which doubles M8, M9 and the stacks. Scaling the
+layers' resistance by the same factors on that top gave 1.37% (an
+estimate). The M9 straps under the source points stay where they were.
 
 Scan and clock gating
 ---------------------
@@ -725,11 +777,13 @@ The numbers below are the plan's estimates, kept because they show how the
 outline is derived. The first synthesis gave smaller figures, so the same
 derivation was repeated with them: a scan netlist of 2,214.0 um2 at 24
 entries gives 2,214.0 x 1.15 / 0.62 = 4,107 um2 of core, 45.360 x 90.72 um
-at about 1:2, and a die of 46.224 x 92.34 um with the ring and the pin
-strip (``runs/sizing.rst``). The tree and repair added less than the 15%
+at about 1:2, and the first outline, a die of 46.224 x 92.34 um with the
+ring and the pin strip (``runs/sizing.rst``, section First outline). The tree and repair added less than the 15%
 allowed, and the first routed tile held 2,280 um2 of cells, 55.4% of that
-core. The core is now that area over 0.62, 45.36 x 81.0 um (300 rows), and
-the die 46.224 x 82.62 um. The fourth route reads 62.3% there.
+core. The outline in use holds that area at 62%, a core of 45.36 x 81.0 um
+(300 rows) in a die of 46.224 x 82.62 um (``runs/sizing.rst``, section
+Outline in use), where the utilization check reads 62.75% after the tile's
+ECO.
 
 Tile outline
 ~~~~~~~~~~~~
@@ -831,10 +885,13 @@ the tile (to the last gate of each enable). The tile's constraints then give
    * - ``flush`` pin to the I register's valid bit
      - about 430 ps
      - see Flush
-   * - ``rst_n`` pin to the exponent-file write enable and the column's
-       store register
+   * - ``rst_n`` and ``stall`` pins to the column's D inputs
      - about 400 ps
-     - up to 430 um of wire, about 180 ps on M6
+     - up to 430 um of wire, about 180 ps on M6, then the fan-out over
+       the column's 1,041 registers
+   * - ``rst_n`` pin to the exponent-file write enable
+     - about 400 ps
+     - in the spine
    * - decode to every tile's D registers
      - one cycle
      - across the die

@@ -210,7 +210,7 @@ final-top: $(backend_top)/final.done
 # is clocked later at the top.
 ECO_TOP_LATE_GATES ?=
 ECO_HOLD_BUFFER_PERCENT ?= 40
-$(backend_top)/eco.sum: flow/eco_repair.tcl flow/vpu_top/eco_repair.tcl flow/route_trial.tcl \
+$(backend_top)/eco.sum: flow/eco_repair.tcl flow/vpu_top/eco_repair.tcl flow/vpu_top/repair_guard.tcl flow/route_trial.tcl \
 		flow/vpu_top/mantissa_layers.tcl flow/vpu_top/tile_obstructions.tcl FORCE | $(backend_top)/final.done
 	$(call checksum,$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_REPAIR) $(ECO_TOP_LATE_GATES) $(ECO_LATE_CELL) \
 		$(ECO_HOLD_BUFFER_PERCENT) $(mantissa_settings) $(top_grt_settings),$(backend_top)/final.done)

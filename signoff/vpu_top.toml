@@ -44,7 +44,7 @@ typical = "build/views/vpu_tile/vpu_tile_typical.lib"
 fast = "build/views/vpu_tile/vpu_tile_fast.lib"
 
 # Supply sources: the SoC's bumps over the top. Each rail has a bump every
-# 43.2 um (two M9 strap pitches) in both directions, the VDD and VSS arrays
+# 43.2 um (four M9 strap pitches) in both directions, the VDD and VSS arrays
 # staggered by about half a pitch, so neighbouring bumps of the two rails
 # are about 29 um apart. A bump is three points on its M9 strap within a
 # 16 um pad.

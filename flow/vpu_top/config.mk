@@ -23,12 +23,12 @@ export TILE_GDS ?= $(abspath $(flow_dir)/../build/views/vpu_tile/vpu_tile.gds)
 export ADDITIONAL_GDS = $(TILE_GDS)
 
 # floorplan
-# West to east: pin margin, port column (5.022 um), a 4.32 um channel,
+# West to east: pin margin, port column (6.102 um), a 4.32 um channel,
 # eight tiles (46.224 um) with 2.16 um channels, except that a 5.4 um
 # repeater bay stands between tile columns 3 and 4, then the tiles' 1.08 um
 # halo. South to north: lower row (82.62 um), spine (21.6 um), upper row.
-export DIE_AREA = 0 0 399.438 187.92
-export CORE_AREA = 0.432 0.54 399.006 187.38
+export DIE_AREA = 0 0 400.518 187.92
+export CORE_AREA = 0.432 0.54 400.086 187.38
 export REMOVE_ABC_BUFFERS = 1
 export FOOTPRINT_TCL = $(block_dir)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(flow_dir)/scan_swap.tcl
@@ -41,11 +41,11 @@ export MAX_ROUTING_LAYER = M7
 
 # repeater bay (floorplan.tcl, mantissa_drivers.tcl)
 # The 512 mantissa wires to tile columns 4 to 7 each take one BUFx12f
-# (1.458 um wide) in the bay. The bay's 692 rows of 5.4 um hold three such
-# cells a row, so the repeaters fill about a quarter of it and leave room
-# for its tap cells and for the repair buffers that legalisation moves
-# there; 5.4 um is the width of the trial that placed and routed globally
-# without a slew miss (runs/top_route_sixth.rst).
+# (1.458 um wide) in the bay. Between the tiles' 1.08 um halos its 616 rows
+# keep 3.2 um, room for two such cells a row, so the repeaters take about
+# 40% of it and leave room for its tap cells and for the repair buffers
+# that legalization moves there. 5.4 um is the width of the trial that
+# placed and routed globally without a slew miss (runs/top_route_sixth.rst).
 export MANTISSA_BAY_AFTER = 3
 export MANTISSA_BAY_WIDTH = 5.4
 export MANTISSA_REPEATER_CELL = BUFx12f_ASAP7_75t_L
@@ -66,8 +66,21 @@ export MANTISSA_FAR_X = 250
 # on the bay's trial), so detailed placement may move a cell across a tile.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {500 400}
 export POST_GLOBAL_PLACE_TCL = $(block_dir)/place_post.tcl
+# stall and rst_n chains to the port column (column_chains.tcl), at most
+# 80 um a segment, which with BUFx12f on M6 is about 35 ps at SS
+export COLUMN_CHAIN_CELL = BUFx12f_ASAP7_75t_L
+export COLUMN_CHAIN_SPACING = 80
+export COLUMN_CHAIN_WEST = 30
+export COLUMN_CHAIN_CELLS = 12
+export COLUMN_TREE_CELL = BUFx16f_ASAP7_75t_L
+export COLUMN_TREE_BANDS = 8
 export POST_RESIZE_TCL = $(flow_dir)/connect_supplies.tcl
-export POST_DETAIL_PLACE_TCL = $(flow_dir)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(block_dir)/place_repair.tcl
+# every timing repair at the top skips pin swapping, buffer removal and gate
+# cloning (repair_guard.tcl)
+export SKIP_PIN_SWAP = 1
+export SKIP_BUFFER_REMOVAL = 1
+export SKIP_GATE_CLONING = 1
 export PLACE_DENSITY = 0.60
 export SKIP_REPORT_METRICS = 1
 

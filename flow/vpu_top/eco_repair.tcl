@@ -4,6 +4,7 @@
 # (flow/route_trial.tcl, with ROUTE_ALLOW_CONGESTION=1).
 set script_dir [file dirname [file normalize [info script]]]
 source [file join $script_dir .. route_trial.tcl]
+source [file join $script_dir repair_guard.tcl]
 
 # Hold repair may add buffers for up to ECO_HOLD_BUFFER_PERCENT of the
 # cells. A trial of this ECO on the second route stopped at the default 20%

@@ -14,8 +14,11 @@ set tile_width [ord::dbu_to_microns [$tile getWidth]]
 set tile_height [ord::dbu_to_microns [$tile getHeight]]
 
 # The channel east of the column is wider than those between tiles, since
-# repair buffers on the column's nets join no fence and sit there.
-set column_width 5.022
+# repair buffers on the column's nets join no fence and sit there. The
+# column holds the 1,041 port registers, their port buffers and the gates
+# in front of their D inputs (column_chains.tcl), about 760 um2 of cells,
+# which fill 6.102 um of full-height rows to about two thirds.
+set column_width 6.102
 set column_channel 4.32
 set channel 2.16
 set column_east [expr {$core_west + $column_width}]

@@ -29,6 +29,7 @@
 # mantissa_rep_store_N_net beyond a repeater.
 proc mantissa_wires_type {type} {
   set count 0
+  set chain_wires 0
   foreach net [[ord::get_db_block] getNets] {
     if {[regexp {^mantissa_(rep_)?(load|store)_[0-9]+_net$} [$net getName]]} {
       if {![$net isDoNotTouch]} {
@@ -37,10 +38,22 @@ proc mantissa_wires_type {type} {
       $net setSigType $type
       incr count
     }
+
+    # stall and reset chains to the port column (column_chains.tcl)
+    if {[regexp {^column_(stall|rst_n)_[0-9]+_net$} [$net getName]]} {
+      if {![$net isDoNotTouch]} {
+        utl::error FLW 1027 "Column chain wire [$net getName] is not dont_touch."
+      }
+      $net setSigType $type
+      incr chain_wires
+    }
   }
   if {$count != $::env(MANTISSA_WIRES)} {
     utl::error FLW 961 "Found $count mantissa wires, expected $::env(MANTISSA_WIRES)."
   }
-  utl::info FLW 962 "$count mantissa wires typed $type."
+  if {$chain_wires != $::env(COLUMN_CHAIN_CELLS)} {
+    utl::error FLW 1025 "Found $chain_wires column chain wires, expected $::env(COLUMN_CHAIN_CELLS)."
+  }
+  utl::info FLW 962 "$count mantissa wires and $chain_wires column chain wires typed $type."
   return $count
 }

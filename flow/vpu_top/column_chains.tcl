@@ -1,0 +1,300 @@
+# Stall and reset chains to the port column, after global placement
+#
+# stall and rst_n enter on the east edge, and the port column's load and
+# store registers take both at their D inputs, about 1,000 gates 390 um
+# away on the west edge. Left in one tree with the tiles' and the spine's
+# loads, stall missed by 50 ps at placement into the tiles. Each of the two
+# pins therefore gets its own chain of COLUMN_CHAIN_CELL along the middle
+# of the spine, no more than COLUMN_CHAIN_SPACING apart, which takes over
+# the pin's loads that global placement put west of COLUMN_CHAIN_WEST. The
+# chain's cells and inner wires are dont_touch and go on M6 and M7 like the
+# mantissa wires (mantissa_layers.tcl). The last wire drives one buffer
+# for each band of the column (column_tree), which the resizer may size.
+global column_box column_east west_limit
+set block [ord::get_db_block]
+set chain_master [[ord::get_db] findMaster $::env(COLUMN_CHAIN_CELL)]
+if {$chain_master eq "NULL"} {
+  utl::error FLW 1020 "No cell $::env(COLUMN_CHAIN_CELL)."
+}
+set dbu [$block getDbUnitsPerMicron]
+set west_limit [expr {round($::env(COLUMN_CHAIN_WEST) * $dbu)}]
+set spacing [expr {round($::env(COLUMN_CHAIN_SPACING) * $dbu)}]
+set chain_cells 0
+set chain {}
+
+# leaves NET: the loads behind NET and behind any buffers on it, which
+# timing-driven global placement has already added
+proc leaves {net} {
+  set nets [list $net]
+  set found {}
+  while {$nets ne ""} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+# west ITERMS: those in the west, other than tiles
+proc west {iterms} {
+  set found {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    if {$x < $::west_limit && ![[[$iterm getInst] getMaster] isBlock]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# Buffers that lost every load come out.
+proc remove_idle_buffers {} {
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || [llength [$output getITerms]] == 1 && [$output getBTerms] eq ""} {
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} {
+          odb::dbNet_destroy $output
+        }
+        incr removed
+        set again 1
+      }
+    }
+  }
+  return $removed
+}
+
+# column D logic
+# The gates in front of each column register's D input (the load condition
+# and its AND-OR) sit wherever global placement put them, some of them out
+# along the store mantissa wires, behind buffers that the placer's timing
+# repair added. Each gate that serves one register alone joins the column's
+# fence beside its register, and such buffers between them come out.
+set column_group [$block findGroup port_column]
+set column_box [lindex [[$column_group getRegion] getBoundaries] 0]
+proc private_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net isDoNotTouch] || [llength [$net getITerms]] != 2 || [$net getBTerms] ne ""} {
+    return ""
+  }
+  foreach other [$net getITerms] {
+    set inst [$other getInst]
+    if {[$other isOutputSignal] && ![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]
+        && ![$inst isDoNotTouch]} {
+      return $inst
+    }
+  }
+  return ""
+}
+set fenced_gates 0
+set bypassed 0
+foreach register [$column_group getInsts] {
+  set data [$register findITerm D]
+  if {![[$register getMaster] isSequential] || $data eq "NULL"} {
+    continue
+  }
+  lassign [$register getLocation] x y
+  set pending [list $data]
+  set gates 0
+  while {$pending ne "" && $gates < 6} {
+    set iterm [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set gate [private_driver $iterm]
+    if {$gate eq ""} {
+      continue
+    }
+    if {[$gate getGroup] ne "NULL"} {
+      if {[$gate getGroup] eq $column_group} {
+        foreach input [$gate getITerms] {
+          if {[$input isInputSignal]} {
+            lappend pending $input
+          }
+        }
+        incr gates
+      }
+      continue
+    }
+    if {[string match BUF* [[$gate getMaster] getName]]} {
+      set input [[$gate findITerm A] getNet]
+      set output [[$gate findITerm Y] getNet]
+      $iterm disconnect
+      odb::dbInst_destroy $gate
+      odb::dbNet_destroy $output
+      $iterm connect $input
+      lappend pending $iterm
+      incr bypassed
+      continue
+    }
+    $column_group addInst $gate
+    $gate setLocation $x $y
+    incr gates
+    incr fenced_gates
+    foreach input [$gate getITerms] {
+      if {[$input isInputSignal]} {
+        lappend pending $input
+      }
+    }
+  }
+}
+utl::info FLW 1026 "Fenced $fenced_gates gates beside the column registers they feed, $bypassed buffers between them\
+  removed."
+
+# column_tree NET NAME: the resizer strings a net's buffers one after
+# another, which took 590 ps over the column's 1,000 loads at placement.
+# Here each band of COLUMN_TREE_BANDS along the column's height gets its
+# own COLUMN_TREE_CELL, just east of the column, driven from NET. Returns
+# the number of bands.
+set column_east [$column_box xMax]
+proc column_tree {net name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(COLUMN_TREE_CELL)]
+  set south [$::column_box yMin]
+  set band_height [expr {([$::column_box yMax] - $south) / $::env(COLUMN_TREE_BANDS)}]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match INV* [[[$iterm getInst] getMaster] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      dict lappend loads [expr {min(int(($y - $south) / $band_height), $::env(COLUMN_TREE_BANDS) - 1)}] $iterm
+    }
+  }
+  foreach band [dict keys $loads] {
+    set inst [odb::dbInst_create $block $master ${name}_$band]
+    set wire [odb::dbNet_create $block ${name}_${band}_net]
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $wire
+    foreach iterm [dict get $loads $band] {
+      $iterm disconnect
+      $iterm connect $wire
+    }
+    $inst setLocation [expr {$::column_east + [$block getDbUnitsPerMicron] / 2}] \
+      [expr {round($south + ($band + 0.5) * $band_height)}]
+    $inst setPlacementStatus PLACED
+  }
+  return [dict size $loads]
+}
+
+foreach port {stall rst_n} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 1021 "No port $port."
+  }
+  set net [$bterm getNet]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [$pin_box xMin]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+  # The pin's loads in the west leave its tree for the chain. An inverter
+  # (stall's complement) with loads in the west gets a twin at the column
+  # for them.
+  set root $net
+  set first [lindex [$net getITerms] 0]
+  if {[llength [$net getITerms]] == 1 && [string match BUF* [[[$first getInst] getMaster] getName]]} {
+    set root [[[$first getInst] findITerm Y] getNet]
+  }
+  set loads {}
+  set inverted {}
+  foreach iterm [leaves $root] {
+    set inst [$iterm getInst]
+    if {![string match INV* [[$inst getMaster] getName]]} {
+      lappend loads {*}[west [list $iterm]]
+      continue
+    }
+    set far [west [leaves [[$inst findITerm Y] getNet]]]
+    if {$far ne ""} {
+      lappend inverted [list $inst $far]
+    }
+  }
+  if {$loads eq "" && $inverted eq ""} {
+    utl::error FLW 1022 "No load of $port west of $::env(COLUMN_CHAIN_WEST) um."
+  }
+
+  # chain from the pin west along the spine, its first cell at the pin and
+  # its last at COLUMN_CHAIN_WEST
+  set count [expr {int(ceil(double($pin_x - $west_limit) / $spacing)) + 1}]
+  set step [expr {($pin_x - $west_limit) / ($count - 1)}]
+  set from $root
+  for {set index 0} {$index < $count} {incr index} {
+    set name column_${port}_$index
+    set inst [odb::dbInst_create $block $chain_master $name]
+    set wire [odb::dbNet_create $block ${name}_net]
+    [$inst findITerm A] connect $from
+    [$inst findITerm Y] connect $wire
+    set x [expr {max($pin_x - $step * $index - [$chain_master getWidth], $west_limit)}]
+    $inst setLocation $x [expr {$pin_y - [$chain_master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    lappend chain $inst
+    if {$index > 0} {
+      $from setDoNotTouch 1
+    }
+    set from $wire
+    incr chain_cells
+  }
+
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $from
+  }
+
+  # fan-out over the column, the complement's too
+  set bands [column_tree $from ${port}_column]
+  set twins {}
+  foreach item $inverted {
+    lassign $item inverter far
+    set master [$inverter getMaster]
+    set twin [odb::dbInst_create $block $master ${port}_column_inverter_[llength $twins]]
+    set output [odb::dbNet_create $block ${port}_column_inverter_[llength $twins]_net]
+    lappend twins $twin
+    [$twin findITerm A] connect $from
+    [$twin findITerm Y] connect $output
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $twin setLocation [expr {$column_east + $dbu}] [expr {$pin_y - [$master getHeight] / 2}]
+    $twin setPlacementStatus PLACED
+    incr bands [column_tree $output ${port}_column_inverted_[llength $twins]]
+
+    # the inverter itself to the middle of the loads it keeps
+    set kept [leaves [[$inverter findITerm Y] getNet]]
+    if {$kept ne ""} {
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $kept {
+        lassign [$iterm getAvgXY] ok x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $inverter setLocation [expr {$sum_x / [llength $kept]}] [expr {$sum_y / [llength $kept]}]
+    }
+  }
+  $from setDoNotTouch 1
+  set removed [remove_idle_buffers]
+  utl::info FLW 1023 "$port: $count chain cells to [llength $loads] loads west of $::env(COLUMN_CHAIN_WEST) um and\
+    [llength $inverted] inverter twins, $bands band buffers, $removed idle buffers removed."
+}
+if {$chain_cells != $::env(COLUMN_CHAIN_CELLS)} {
+  utl::error FLW 1024 "$chain_cells column chain cells, expected $::env(COLUMN_CHAIN_CELLS)."
+}
+
+# supplies before dont_touch, which global_connect skips
+global_connect
+foreach inst $chain {
+  $inst setDoNotTouch 1
+}
