@@ -1,196 +1,644 @@
 Bokhtar-VPU integration notes
 =============================
 
-Bokhtar-VPU is one vector slot of the DSP core, delivered as a hard block
-(``vpu_top``) that contains sixteen copies of the lane tile (``vpu_tile``)
-and the control spine. The SoC places eight of them, two in each of its four
-DSP cores. The block runs on one clock at 850 MHz (SS, 0.63 V, 100 C) and
-has no asynchronous inputs, no SRAMs and no synchronizers. These notes give
-what the integrator needs to place, connect and time it. The port list, the
-operation word and the cycle-level behaviour are in *Bokhtar-VPU interface*,
-section Ports and the sections after it.
+Bokhtar-VPU is delivered as one hard block, ``vpu_top``. It contains the
+control spine (flat), the column of load and store port registers on its
+west edge, and sixteen instances of the hardened lane tile ``vpu_tile`` in
+two rows that face the spine. The SoC places eight of these blocks, two in
+each DSP core. The block runs on one clock, ``clk``, at 850 MHz (SS,
+0.63 V, 100 C), and has no asynchronous input, no SRAM and no
+synchronizer. What the ports do cycle by cycle is binding in *Bokhtar-VPU
+interface*. These notes give what is needed to place, power, clock and time
+the block, or to build a top of one's own from sixteen tiles.
 
-Outline and pins
-----------------
+The tile is signed off (``runs/tile_eco_second.rst``). The top is not. Its
+figures below come from its sixth run (``runs/top_route_sixth.rst``, commit
+``5d6f00e``), which had a die 3.24 um narrower, a supply mesh of half the
+density and no repeater bay, and they will be replaced by the first run of
+the current floorplan (commit ``521a701``). The leakage-recovery ECO has not
+run at either level, so every view described here comes from the earlier
+slew, setup and hold ECO and will be written again from the recovery ECO's
+database.
 
-The block is about 430 x 220 um (the plan's estimate, to be replaced by the
-first routed top). Two rows of eight tiles face a horizontal spine, and the
-load and store port registers stand in a column along the west edge. Signals
-use M1 to M7 and the block's supply mesh uses M8 and M9, so the SoC routes no
-signals over the block and joins its supplies at the source points (see
-Supplies and IR drop).
+Outlines
+--------
 
-.. list-table:: Pin sides
+.. list-table:: Outlines (um, origin at the die's south-west corner)
+   :header-rows: 1
+
+   * - Level
+     - Die
+     - Core
+     - Layers used
+     - Obstructed in the LEF
+   * - tile
+     - 46.224 x 82.62 (3,819 um2)
+     - (0.432, 1.08) to (45.792, 82.08)
+     - M2 to M5 for signals, M1, M2, M4 and M5 for supplies
+     - M1 to M5 over the whole tile
+   * - top
+     - 399.438 x 187.92 (75,062 um2)
+     - (0.432, 0.54) to (399.006, 187.38)
+     - M2 to M7 for signals, M1, M2, M5, M8 and M9 for supplies
+     - M1 to M9 over the whole block
+
+The tile's outline holds its routed cells at 62% utilization, and its
+derivation is in ``runs/sizing.rst`` (section Outline in use). The top's
+die is the sum of what stands across it and up it
+(``flow/vpu_top/config.mk``):
+
+- width: 0.432 margin, 5.022 port column, 4.32 channel, 8 x 46.224 tiles,
+  6 x 2.16 channels, 5.4 repeater bay, 1.08 halo and 0.432 margin, which is
+  399.438 um;
+- height: 0.54 margin, 82.62 lower row, 21.6 spine, 82.62 upper row and
+  0.54 margin, which is 187.92 um.
+
+The specification's goal for the top's die is at most 76,000 um2
+(``signoff/vpu_top.limits.toml``).
+
+Placing the tiles
+-----------------
+
+Lane k sits in tile column k mod 8. The upper row holds lanes 0 to 7 as
+drawn (R0), with their pins on the south edge, and the lower row holds
+lanes 8 to 15 mirrored about the x axis (MX), with their pins on the north
+edge. Mirroring keeps every pin's x position, so tiles k and k+8 have their
+pins at the same x on either side of the 21.6 um spine, and the spine's
+logic for that pair stands between them.
+
+``flow/vpu_top/floorplan.tcl`` finds the tiles by their master, takes the
+lane from each instance's name and places the tile with ``place_macro`` as
+FIRM. A tile column's west edge is computed as the port column's east edge
+plus 4.32 um plus c x (46.224 + 2.16) um for column c, and 3.24 um more
+for columns 4 to 7, where the 5.4 um bay takes the place of a 2.16 um
+channel. The upper row's north edge lies on the core's north edge and the
+lower row's south edge on the core's south edge.
+
+.. list-table:: Tile positions as ``make floorplan-top`` places them at commit ``521a701``
+   :header-rows: 1
+
+   * - Tile column
+     - Lanes
+     - West edge x (um)
+   * - 0
+     - 0, 8
+     - 9.792
+   * - 1
+     - 1, 9
+     - 58.176
+   * - 2
+     - 2, 10
+     - 106.560
+   * - 3
+     - 3, 11
+     - 154.944
+   * - 4
+     - 4, 12
+     - 206.592
+   * - 5
+     - 5, 13
+     - 254.976
+   * - 6
+     - 6, 14
+     - 303.360
+   * - 7
+     - 7, 15
+     - 351.744
+
+The upper row spans y = 104.76 to 187.38 um and the lower row y = 0.54 to
+83.16 um. Each tile stands 0.018 um (columns 0 to 3) or 0.042 um (columns 4
+to 7) east of its computed point, as ``place_macro`` put it. So the gaps as
+placed are 4.338 um east of the port column, 2.16 um between tiles and
+5.424 um at the bay, and 1.038 um remain from the eighth column to the
+core's east edge.
+
+.. list-table:: Keep-outs and regions of the top
+   :header-rows: 1
+
+   * - Item
+     - Extent
+     - Set in
+   * - no standard-cell rows beside a tile
+     - 1.08 um east and west, 0.54 um north and south
+     - ``MACRO_ROWS_HALO_X``, ``MACRO_ROWS_HALO_Y`` in
+       ``flow/vpu_top/config.mk``
+   * - the spine's and column's M5 straps end short of a tile
+     - 1.08 um in x, 0.4 um in y
+     - the ``tiles`` grid in ``flow/vpu_top/pdn.tcl``
+   * - no top-level wire on M1 to M5 over a tile
+     - the whole tile
+     - the tile's LEF
+   * - port column, exclusive fence for ``u_spine.u_port``
+     - x = 0.432 to 5.454 um, full height
+     - ``flow/vpu_top/floorplan.tcl``
+   * - repeater bay, inclusive region
+     - x = 201.15 to 206.55 um, full height
+     - ``flow/vpu_top/floorplan.tcl``
+
+With 1.08 um of keep-out on each side, a 2.16 um channel holds wires only.
+The channel east of the column keeps about 3.2 um of rows for the repair
+buffers on the column's nets, and the bay keeps rows from x = 202.284 to
+205.47 um for its 512 ``BUFx12f`` repeaters, one for each load and store
+mantissa wire to tile columns 4 to 7, and for repair buffers. Over the
+tiles the top uses M6 and M7 for the mantissa wires and M8 and M9 for its
+supply mesh.
+
+``make check-floorplan-placed`` runs ``flow/check_floorplan.tcl`` on both
+placed levels and lists every miss before it fails. For the top it checks
+that sixteen tiles are placed, lanes 0 to 7 in R0 and lanes 8 to 15 in MX,
+that no gap in a row is negative or wider than the specification's 10 um,
+that no standard cell lies in a tile's keep-out and that every mantissa
+repeater stands in the bay. It also checks pin sides, routing layers and
+scan chains at both levels and the tile's utilization. CI runs the same
+script on the tile at global placement (``make check-floorplan``). The last
+recorded pass on the top (the README's table of results) is from before the
+repeater bay.
+
+A top of one's own must keep the orientations, since the tile's pins are on
+one edge only, and may choose its channels within 10 um. It must keep its
+cells and wires off M1 to M5 over the tiles and reach every M5 supply strap
+of every tile (see Power).
+
+Pins
+----
+
+All 198 signal pins of the tile (96 inputs, 102 outputs) are on M5 at its
+south edge, the north edge in MX, each 0.024 um wide and 0.084 um deep and
+at least 0.096 um apart. They are grouped from west to east as follows.
+
+.. list-table:: Tile pins (x from the tile's west edge, in either orientation)
+   :header-rows: 1
+
+   * - Ports
+     - x (um)
+   * - ``ld_mant[31:0]``, ``st_mant[31:0]``
+     - 0.960 to 7.008
+   * - ``acc_shift``, ``opd_shift``, ``acc_keep``, ``opd_add``,
+       ``loop_mask``, ``pk_shift``, ``pk_ovf``, ``pk_sym``, ``pk_mask``,
+       ``pk_nz``, ``pk_sat``
+     - 10.176 to 18.624
+   * - ``reset``, ``clk``, ``stall``
+     - 23.040 to 23.232
+   * - ``dec_*``
+     - 24.576 to 27.648
+   * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 41.184 to 41.952
+
+The top has 1,042 pins on its west edge, toward the vector memory, and 150
+on its east edge, toward dispatch and the scalar unit. The layers and
+heights below are those of the top's global placement at commit
+``521a701``, and they match the sixth run's LEF.
+
+.. list-table:: Top pins
    :header-rows: 1
 
    * - Edge
      - Ports
-     - Placement
+     - Layer
+     - y (um)
    * - west
-     - ``ld_valid``, ``ld_data``, ``st_valid``, ``st_data`` (1,042 pins)
-     - lanes 0 to 7 in the upper half and lanes 8 to 15 in the lower half,
-       the exponents and valid bits at the spine's height
+     - ``ld_data[255:0]``, ``st_data[255:0]`` (lanes 0 to 7)
+     - M6
+     - 106.88 to 183.23, each lane in its own eighth of the upper row,
+       lane 0 at the north
+   * - west
+     - ``ld_data[511:256]``, ``st_data[511:256]`` (lanes 8 to 15)
+     - M4
+     - 7.82 to 83.09, the same in the lower row, lane 8 at the south
+   * - west
+     - ``ld_valid``, ``ld_data[519:512]``, ``st_valid``,
+       ``st_data[519:512]``
+     - M4
+     - 93.46 to 94.30, in the spine
    * - east
-     - ``clk``, ``rst_n``, ``op_valid``, ``op_data``, ``stall``, ``flush``,
-       ``status``, ``scan_en``, ``scan_in``, ``scan_out`` (150 pins)
-     - within the spine's height, about 16 um
+     - ``scan_en``, ``scan_in[31:0]``, ``scan_out[31:0]``
+     - M6
+     - 87.55 to 91.68
+   * - east
+     - ``status[15:0]``
+     - M6
+     - 93.89 to 94.88
+   * - east
+     - ``clk``, ``rst_n``, ``stall``, ``flush``
+     - M4
+     - 95.47 to 95.62
+   * - east
+     - ``op_valid``, ``op_data[63:0]``
+     - M4
+     - 96.77 to 99.86
 
-The pin sides follow the core's floorplan, with the vector memory to the
-west of the block and the dispatch and scalar unit to the east.
+Within a lane's band the load and store bits alternate, so ``ld_data[32k]``
+and ``st_data[32k]`` are neighbours.
+
+Power
+-----
+
+The supplies are ``VDD`` and ``VSS``. The tile's supply pins are its M5
+straps, 0.12 um wide, one VDD and one VSS strap every 2.976 um (15 of each)
+plus the ring's west and east sides, all running from y = 0.684 to
+82.476 um in the tile's frame. The tile's share of the static drop, 1%, is
+measured from these pins, and the signed-off tile reads 0.14%
+(``runs/tile_eco_first.rst``). So the top around it must feed every one of
+these straps, within its own 2%.
+
+The top does that with an M8 and M9 mesh over the whole die
+(``flow/vpu_top/pdn.tcl``):
+
+.. list-table:: Top supply grid at commit ``521a701``
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Reaches
+   * - M1, M2
+     - rails on the top's rows
+     - the cells
+   * - M5
+     - 0.12 um, a VDD and VSS pair every 2.976 um, outside the tiles
+     - the rails
+   * - M8 (horizontal)
+     - 1.6 um wide, 1.0 um apart, a VDD and VSS pair every 5.4 um
+     - the spine's M5 straps and every tile's M5 pins, through stacks of
+       at most 2 x 2 cuts at each crossing
+   * - M9 (vertical)
+     - 1.6 um wide, 1.0 um apart, a pair every 10.8 um, VDD centred at
+       x = 7.032 + 10.8 i um and VSS at x = 4.432 + 10.8 i um
+     - M8, and the SoC from above, as the top's supply pins
+
+The source points in ``[power]`` of ``signoff/vpu_top.toml`` stand for
+the SoC's bumps over the block. Each rail has a bump every 43.2 um in both
+directions, on every fourth M9 strap of that rail, and the VSS array is
+offset from the VDD array by 19.0 um in x and 21.6 um in y, so the nearest
+bumps of the two rails are about 29 um apart. A bump is three contacts of
+1.6 x 1.6 um on its strap, at its centre and 6 um north and south of it,
+within a 16 um pad.
+
+.. list-table:: Bump centres in the top's frame (um)
+   :header-rows: 1
+
+   * - Rail
+     - x
+     - y
+     - Bumps
+   * - VDD
+     - 7.032 + 43.2 i, i = 0 to 8
+     - 29.52 + 43.2 j, j = 0 to 3
+     - 36
+   * - VSS
+     - 26.032 + 43.2 i, i = 0 to 8
+     - 7.92 + 43.2 j, j = 0 to 4
+     - 45
+
+The SoC's grid must provide the following:
+
+- a connection from above to each rail's M9 strap at every point of this
+  array, or at a denser array on the same straps, since the block's LEF
+  obstructs M1 to M9 over its whole area and leaves no other way in;
+- the rail's voltage at each of these points, because sign-off holds every
+  contact as an ideal source (0.70 V at TT for VDD, 0 V for VSS), so the
+  SoC's own drop down to the points comes on top of the block's 3% and
+  belongs to the SoC's budget;
+- the current, about 151 mA at TT on the sustained workload, or 4.2 mA a
+  VDD bump and 3.4 mA a VSS bump on average (an estimate from the sixth
+  run's 105.8 mW at 0.70 V, each tile counted at its own 5.85 mW).
+
+A coarser array has not been analysed. The specification's scaling gives about 1.9%
+at a 64.8 um pitch (*Bokhtar-VPU specification*, section Power grid).
+
+In the sixth run, with M8 at a 10.8 um pitch and M9 at 21.6 um and the same
+bumps, the top's drop was 13.8 mV on VDD (1.97% of 0.70 V) and 12.6 mV on
+VSS (1.80%), against its 2% (``runs/top_route_sixth.rst``). The denser mesh
+of commit ``521a701`` has not been measured yet.
+
+Clock
+-----
+
+``clk`` enters on the east edge on M4 at y = 95.47 um. Its trunk is a
+balanced tree of ``BUFx12f`` along the middle of the spine with eight taps,
+one midway between the clock pins of each tile pair
+(``flow/vpu_top/clock_trunk.tcl``). Each tap drives one buffer for the
+pair's two tile ``clk`` pins and one head buffer for the spine's gates near
+it, and the port column hangs off the westmost tap. After the tree is built,
+``BUFx2`` delay buffers go in front of each tile driver and head, one at a
+time at SS, until every side is within half a buffer delay of the latest
+(``flow/vpu_top/cts_post.tcl``). The tiles count at the insertion delay of
+their slow view and are set 40 ps after the spine (``TILE_CLOCK_LATE``).
+
+Each tile's insertion delay comes from the clock-tree arcs of ``clk`` in
+its Liberty views. The min arc is the tile's earliest register and the max
+arc its latest, and the top balances the midpoint.
+
+.. list-table:: Tile insertion delay (ps, the signed-off tile's views)
+   :header-rows: 1
+
+   * - Corner
+     - Min arc
+     - Max arc
+     - Midpoint
+   * - SS, 0.63 V, 100 C
+     - 130.7
+     - 244.5
+     - 187.6
+   * - TT, 0.70 V, 25 C
+     - 100.1
+     - 182.3
+     - 141.2
+   * - FF, 0.77 V, 0 C
+     - 83.1
+     - 149.0
+     - 116.0
+
+In the sixth run the eight taps arrived within 23 ps of each other at SS.
+The top's own registers saw the clock 413 to 448 ps after the ``clk`` pin
+(mean 430 ps) and the tiles' registers 475 to 498 ps, so the skew across
+both levels was 85 ps at SS and 56 ps at FF (``runs/top_route_sixth.rst``).
+The full table is in *Bokhtar-VPU specification*, section Clocking. The
+bay moves tile columns 4 to 7 and their taps 3.24 um east, so these figures
+will change with the next run.
+
+The top's own Liberty views also carry clock-tree arcs on ``clk``, but in
+the sixth run's views the min arc is larger than the max arc (396 and
+304 ps at SS), which is not yet explained. Until it is, the SoC should
+balance against the arrival figures above and not against those arcs.
+
+A top of one's own must bring each tile's ``clk`` pin so far ahead of its
+own registers that the tile's registers, at the midpoint above, see about
+the same edge. Only then do the tile's port budgets below add to the top's.
 
 Port budgets
 ------------
 
-The budgets below are the specification's, for the ``func`` mode. The
-minimum input and output delays are 0. Every input is driven by a
-``BUFx4_ASAP7_75t_R`` and every output is loaded with 10 fF.
+The port delays of both levels count from the mean clock arrival at that
+level's own registers (``at_mean_arrival`` from the sign-off command's
+``sdc.tcl``, which names the register clock pin nearest the mean as the
+reference). At the top that is 430 ps after ``clk`` at SS in the sixth run.
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded
+with 10 fF. Setup uncertainty is 35 ps and hold uncertainty 10 ps, with a
+5% derate on cells and nets. Every minimum delay is 0.
 
-.. list-table:: Port budgets (func, 1.176 ns)
+.. list-table:: Top port budgets, functional mode (``constraints/vpu_top_func.sdc``)
    :header-rows: 1
 
    * - Ports
-     - Direction
-     - Delay outside the block
+     - Dir
+     - Delay outside the block (ps)
    * - ``op_valid``, ``op_data``
      - in
-     - 470 ps
-   * - ``stall``, ``flush``
+     - 470
+   * - ``stall``, ``flush``, ``rst_n``
      - in
-     - 640 ps
-   * - ``rst_n``
-     - in
-     - 640 ps
+     - 640
    * - ``ld_valid``, ``ld_data``
      - in
-     - 590 ps
+     - 590
    * - ``st_valid``, ``st_data``
      - out
-     - 530 ps
+     - 530
    * - ``status``
      - out
-     - 470 ps
+     - 470
    * - ``scan_en``, ``scan_in``
      - in
-     - 640 ps
+     - 640
    * - ``scan_out``
      - out
-     - 530 ps
+     - 530
 
-In the ``shift`` mode (scan shift at 100 MHz, 10 ns) every input and output
-has 4.0 ns outside the block. All outputs leave registers.
+In the shift mode (``constraints/vpu_top_shift.sdc``, 10 ns) every port
+has 4,000 ps outside the block. Sign-off holds ``scan_en`` low in the
+functional mode and high in the shift mode, so a change of ``scan_en`` is
+never timed. The SoC's test control must change it only with the clock
+stopped or at the shift rate.
 
-The tile
---------
+A top of one's own takes the tile's budgets from its SDC. They are derived
+in *Bokhtar-VPU specification*, section Port budgets of the tile.
 
-The tile is hardened once and placed sixteen times. Tile k holds lane k. The
-upper row (tiles 0 to 7) uses the tile as built, with its pins on the south
-edge, and the lower row (tiles 8 to 15) is the same tile mirrored about the
-horizontal axis, so every tile has its short edge and all its pins on the
-spine. Tiles k and k+8 face each other across the spine. The tile is about
-50 x 102 um (an estimate until the first synthesis sets it) and uses M1 to
-M5, supplies included. Its ports are listed in *Bokhtar-VPU interface*,
-section Lane tile ports. It is instantiated without parameter overrides.
+.. list-table:: Tile port budgets, functional mode (``constraints/vpu_tile_func.sdc``)
+   :header-rows: 1
 
-The top's views already contain the sixteen tiles. The tile's own views are
-delivered so that the GDS can be merged and the block can be timed flat.
+   * - Ports
+     - Dir
+     - Delay outside the tile (ps)
+   * - ``stall``, ``scan_en``
+     - in
+     - 850
+   * - ``reset``
+     - in
+     - 700
+   * - ``dec_*``, ``ld_mant``
+     - in
+     - 850
+   * - ``acc_shift``, ``opd_shift``, ``acc_keep``, ``opd_add``
+     - in
+     - 850
+   * - ``pk_shift``, ``pk_ovf``, ``pk_sym``
+     - in
+     - 850
+   * - ``scan_in``
+     - in
+     - 640
+   * - ``loop_mask``, ``pk_mask``, ``pk_nz``
+     - out
+     - 500
+   * - ``st_mant``, ``pk_sat``
+     - out
+     - 850
+   * - ``scan_out``
+     - out
+     - 530
 
-Clock and reset
----------------
+The signed-off tile meets its budgets with +8.5 ps of setup at SS and
++3.6 ps of hold at FF (``runs/tile_eco_second.rst``). The sixth run's top
+missed setup at SS by 54.4 ps, on ``rst_n`` and ``stall`` into the port
+column's clock-gate enables, and met it at TT (+37.1 ps) and FF
+(+86.6 ps), with hold met at every corner (+9.8 ps at FF). Timed flat
+across both levels it gave -124 ps of setup at SS on the same paths
+(``runs/top_route_sixth.rst``).
 
-``clk`` enters on the east edge at the spine and runs west along a trunk
-with one tap for each tile pair. The top's Liberty view gives its insertion
-delay. There is no other clock, and the block has no generated or divided
-clock.
+Reset, stall and flush at the ports
+-----------------------------------
 
-``rst_n`` is synchronous and active low, and the block has no synchronizer,
-so the SoC must deliver it synchronized to ``clk``. A reset of any length,
-down to one cycle, cancels every operation in flight. The first operation
-can be accepted in the cycle after ``rst_n`` rises, with its load. The
-register file, the exponent file and ``st_data`` are not reset.
+The block has no interlocks and no back-pressure. It accepts an operation
+in every unstalled cycle in which ``op_valid`` and ``rst_n`` are high and
+``flush`` is low,
+and the SoC must keep these rules (*Bokhtar-VPU interface*, sections Cycles
+and acceptance, and Cases):
 
-Supplies and IR drop
---------------------
+- ``rst_n`` is synchronous and active low, and the block has no
+  synchronizer, so the SoC delivers it synchronous to ``clk``. A reset may
+  be one cycle long and acts in stalled cycles too.
+- While ``rst_n`` is low, in cycles x to x+L-1, no operation is accepted.
+  The first can be accepted in x+L, with its load in the same cycle.
+- Dispatch keeps ``stall`` low in cycle x, the first cycle of a reset.
+  With ``stall`` high there, a mantissa write that belongs to an exponent
+  written at the end of the last unstalled cycle is lost, and that register
+  is left with a new exponent over old mantissas.
+- ``st_valid`` is low from x+1 until the first store accepted after the
+  reset, and ``status`` reads 0x0080 from x+2. The register file, the
+  exponent file and ``st_data`` are not reset.
+- A stalled cycle changes no state but through a reset, and every input
+  but ``stall`` and ``rst_n`` is ignored in it. A store transfers in a cycle
+  in which ``st_valid`` is high and ``stall`` is low, and the block holds
+  ``st_valid`` and ``st_data`` through a stall.
+- ``flush`` is sampled only in unstalled cycles and cancels only the
+  operation presented in that cycle. To cancel an operation presented
+  during a stall, dispatch holds ``flush`` high with it until the first
+  unstalled cycle.
+- ``ld_valid`` and ``ld_data`` belong to the operation accepted in the same
+  cycle. A load use without ``ld_valid``, or ``ld_valid`` without a load
+  use, sets the operation error flag in ``status``.
 
-The supplies are ``VDD`` and ``VSS``. The top's M8 and M9 mesh reaches the
-spine, the port column and each tile's M5 supply pins through stacked vias.
-The SoC feeds the mesh at an array of source points that stand for its bumps
-above the block. The pitch of those points is set by the top's IR-drop work
-and is not chosen yet. It will be given here with the mesh's layer widths.
-
-The static drop limit is 3% per rail (18.9 mV at 0.63 V), measured from the
-source points. It is shared as 2% (12.6 mV) in the top, from the source
-points to the tile pins, and 1% (6.3 mV) inside the tile.
+At commit ``521a701`` the port column's load and store registers take
+``stall`` and ``rst_n`` at their D inputs instead of in their clock-gate
+enables, and the outcome at the ports is the same.
 
 Scan
 ----
 
-The block has 32 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Each
-is made of two tile chains (the tile has four) and a share of the spine's and
-the port column's registers, about 1,100 flip-flops by the plan's estimate.
-``scan_en`` high selects shift, at up to 100 MHz, and it is also the test
-enable of every clock gate, so every register is clocked while shifting.
-``scan_en`` must be low in functional operation. The chain lengths and order
-will be delivered with the netlist (planned).
+Scan is full. ``scan_en`` high selects shift, at up to 100 MHz, and is also
+the test enable of every clock gate, so every register is clocked while
+shifting. ``scan_en`` must be low in functional operation.
+``flow/scan_stitch.tcl`` stitches the chains by location after global
+placement.
 
-Dispatch rules
---------------
+.. list-table:: Scan chains
+   :header-rows: 1
 
-The block has no interlocks and no back-pressure. The dispatch side must
-keep these rules, which *Bokhtar-VPU interface* states in full:
+   * - Level
+     - Chains
+     - Order
+     - Length (flip-flops)
+   * - tile
+     - 4
+     - chain k takes the k-th quarter of the tile's flip-flops by x, runs
+       north along the west half of that quarter and back south along the
+       east half, and ends on a reset flip-flop near ``scan_out[k]``
+     - 404 to 406, 1,622 in all (``runs/tile_route_fourth.rst``)
+   * - top
+     - 32
+     - chain k runs from ``scan_in[k]`` through segment k of the top's own
+       1,612 flip-flops (cut by x into 32 segments of up to 51, the port
+       column first, each swept in bands of two rows), then through tile
+       chain k mod 4 of lane k/4 and of lane k/4 + 8, to ``scan_out[k]``
+     - up to 863, 27,564 in all (``runs/top_route_sixth.rst``)
 
-- ``flush`` cancels only the operation presented in the same cycle and is
-  sampled only in unstalled cycles. To cancel an operation presented during
-  a stall, dispatch holds ``flush`` high with the operation until the first
-  unstalled cycle.
-- ``stall`` must be low in the first cycle of a reset. Otherwise a
-  mantissa write that belongs to an exponent already written can be lost,
-  and that register holds a new exponent over old mantissas. With ``stall``
-  low, every register write stays whole.
-- ``ld_data`` and ``ld_valid`` belong to the operation accepted in the same
-  cycle. ``ld_valid`` without a load use, or a load use without it, raises
-  the operation error flag.
-- A store transfer happens in a cycle in which ``st_valid`` is high and
-  ``stall`` is low. Through a stall the block holds ``st_valid`` and
-  ``st_data``.
-- The sticky flags in ``status`` stay set until a CFG operation clears them.
+For example, top chain 13 runs through segment 13, then chain 1 of lane 3
+and chain 1 of lane 11. Each scan port has its own buffer at the pin.
+``SDFH`` has only an inverted output, so a chain of odd length leaves its
+pattern inverted. Every chain ends on a flip-flop with a synchronous reset,
+so ``scan_out`` is known after a reset without a scan load. The order inside
+a chain follows the placement, so the test patterns are generated from the
+netlist view of each delivery.
 
 Hand-off views
 --------------
 
-The Makefile builds the views below from a clean checkout into
-``build/views/LEVEL`` (``make views``, or ``make views-tile`` and ``make
-views-top``). GDS, netlists and SPEF are not committed to the repository,
-so they are rebuilt for each delivery. Each Liberty view is written in a
-session of its own corner, from the SDC without ``set_driving_cell``, with
-that corner's parasitics read from the routed SPEF.
+``make views`` (or ``make views-tile`` and ``make views-top``) writes the
+views of each level into ``build/views/LEVEL`` from the database that the
+level's ECO left (``make eco-tile``, ``make eco-top``). It reads those
+databases as files and never starts a route. ``make signoff`` builds both
+levels from a clean checkout to their views and runs sign-off on them. GDS,
+netlists and SPEF are never committed, so each delivery rebuilds them.
 
-.. list-table:: Views
+.. list-table:: Views in ``build/views/LEVEL``
    :header-rows: 1
 
    * - View
-     - File
-     - State
-   * - GDS
-     - ``vpu_tile.gds``, ``vpu_top.gds``
-     - both built, the tile from its ECO on the fourth route, the top from its first clean route (which misses timing)
+     - Files
+     - Written by
    * - LEF abstract
-     - ``vpu_tile.lef``, ``vpu_top.lef``
-     - both built
+     - ``LEVEL.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``, in the slow session
    * - Liberty at SS, TT and FF
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - both built
+     - ``write_timing_model``, one session per corner, with the final SDC
+       less its ``set_driving_cell`` and that corner's parasitics
    * - gate-level netlist
      - ``LEVEL.v``
-     - both built
-   * - SPEF of the final layout
-     - ``LEVEL.spef`` (one rule set serves every corner on this kit)
-     - both built
-   * - SDC, for the ``func`` and ``shift`` modes
+     - copied from the ECO's final stage
+   * - parasitics
+     - ``LEVEL.spef``
+     - copied from the ECO's final stage, one SPEF that every corner reads
+   * - layout
+     - ``LEVEL.gds``
+     - copied from the ECO's final stage, the top's with the tile's GDS
+       merged
+   * - constraints
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - both built
-   * - leakage at TT and Vt shares, before and after the recovery ECO
-     - ``runs/``
-     - planned
+     - copied from ``constraints/``
 
-The views of record are those of the recovery ECO database, which is the one
-that is signed off.
+The Liberty views leave the driving cell out because ``write_timing_model``
+would otherwise count it into every arc. The SDC views source
+``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so a timer that reads them
+needs that file or an explicit reference pin in its place.
+
+The top's own flow and sign-off read the tile's LEF, Liberty and GDS as
+handed off, from ``build/views/vpu_tile``. ``flow/vpu_top/config.mk`` takes
+the LEF, the slow and fast Liberty and the GDS from there (``TILE_VIEWS``,
+which ``make views`` sets to that folder whatever its setting), and
+``signoff/vpu_top.toml`` names the same LEF and GDS and all three Liberty
+views for its ``vpu_tile`` macro. The project's flat timing and scan shift
+read the tile's netlist and SPEF views. The one derived copy is made for
+global route alone. The route stage writes a renamed copy of the tile's LEF
+without its M5 obstruction, swaps the tiles to it, adds the same rectangles
+as the top's own obstructions, and puts the tiles back on the handed-off
+master before the detailed router runs (``runs/top_route_sixth.rst``). The
+handed-off files are never edited.
+
+The tile's views in ``build/views/vpu_tile`` come from the signed-off ECO
+database (``runs/tile_eco_second.rst``). The top's views there still come
+from the sixth run, with the 396.198 um die, and will be written again by
+the run of commit ``521a701``.
+
+What was checked
+----------------
+
+.. list-table:: Checks on the delivered levels
+   :header-rows: 1
+
+   * - Check
+     - Tile
+     - Top (sixth run)
+     - Record
+   * - whole ``signoff`` run
+     - SIGNOFF PASS, 26 checks
+     - not signed off: setup at SS and slew open, 24 checks passed
+     - ``runs/tile_eco_second.rst``, ``runs/top_route_sixth.rst``
+   * - DRC and LVS, the top's GDS with the tile's merged
+     - clean
+     - clean
+     - the same
+   * - setup at SS, hold at FF
+     - +8.5 ps, +3.6 ps
+     - -54.4 ps, +9.8 ps
+     - the same
+   * - slew, 0.32 ns at SS
+     - met
+     - 350 pins over, 348 of them far ends of mantissa wires
+     - the same
+   * - static IR drop
+     - 0.14%
+     - VDD 1.97%, VSS 1.80%
+     - ``runs/tile_eco_first.rst``, ``runs/top_route_sixth.rst``
+   * - flat timing across both levels
+     -
+     - setup -124 ps at SS, hold met at every corner
+     - ``runs/top_route_sixth.rst``
+   * - scan shift through every chain
+     - 4 chains
+     - 32 chains, 27,564 flip-flops
+     - ``runs/top_route_sixth.rst``
+
+The following was not checked:
+
+- the top at commit ``521a701``, with the repeater bay, the denser mesh and
+  the port column's new enables, beyond its floorplan and placement;
+- the leakage-recovery ECO at either level, its Vt mix and its leakage
+  report, which have not run;
+- the floorplan check on the top with the repeater bay;
+- the top's views in any SoC, and the clock-tree arcs of its Liberty views;
+- current density at the source points and in the mesh, which sign-off
+  reports but does not judge, and any bump array other than the one above;
+- changes of ``scan_en``, which no mode times;
+- antennas, since ASAP7 has no antenna rules;
+- the tile's views in any top other than ``vpu_top``.

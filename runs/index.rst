@@ -270,6 +270,26 @@ area the standard-cell area in um2 without taps and fill.
      -
      -
      - ``top_route_sixth.rst``
+   * - top, eighth: repeater bay, denser M8 and M9 mesh, column enables at D with stall and reset chains
+     - top
+     - ECO, detailed route; views; whole sign-off
+     - -0.454
+     - -101.2
+     - +0.008
+     - 0
+     - 0
+     - 2,276
+     - ``top_route_eighth.rst``
+   * - tile leakage-recovery ECO, 3,363 cells to higher thresholds
+     - tile
+     - ECO on the closed tile; views; whole sign-off (no record)
+     - +0.006
+     - 0
+     - +0.004
+     - 0
+     - 0
+     - 2,284
+     - ``top_route_eighth.rst``
 
 Records that decided something without a layout: ``sizing.rst`` (cell
 counts and the register-file depth) and ``bench.rst`` (throughput window and

@@ -46,13 +46,72 @@ adders and AOI/OAI compounds absorb much of the Booth tree and the
 shifters), and the pipeline has 1,622 flops at 24 entries against the plan's
 estimate of about 2,100.
 
-Outline
--------
+First outline
+-------------
 
-The tile outline follows from the scan netlist at 24 entries: 2,214.0 um2
-x 1.15 / 0.62 = 4,107 um2 of core, about 1:2 with the short edge toward the
-spine, rounded to sites and rows: core 45.360 x 90.72 um, die 46.224 x
-92.34 um (the ring on three sides and a pin strip on the south side). The
-factor 1.15 covers the clock tree, repair and hold buffers, so the 62% is
-reached at the final placement, not at this one (51.8% of the rows after
-placement).
+The first tile outline followed from the scan netlist at 24 entries:
+2,214.0 um2 x 1.15 / 0.62 = 4,107 um2 of core, about 1:2 with the short
+edge toward the spine, rounded to sites and rows: core 45.360 x 90.72 um,
+die 46.224 x 92.34 um (the ring on three sides and a pin strip on the
+south side). The factor 1.15 covers the clock tree, repair and hold
+buffers, so the 62% is reached at the final placement, not at this one
+(51.8% of the rows after placement). This outline was used up to the
+tile's first route (``placement.rst``, ``tile_route_first.rst``) and is
+kept here as history.
+
+Outline in use
+--------------
+
+The flow now builds the tile at 46.224 x 82.62 um (3,819 um2) around a
+core of 45.36 x 81.0 um (``DIE_AREA`` and ``CORE_AREA`` in
+``flow/vpu_tile/config.mk``).
+
+The tree and repair grew the cells by far less than the 15% allowed. The
+first routed tile held 2,280 um2 of cells, taps and hold buffers included,
+which is only 55.4% of the first core (``tile_route_first.rst``). So for
+the second route we kept the width and cut the height to hold that area at
+62% (``tile_route_second.rst``)::
+
+    2,280 um2 / 0.62 = 3,677 um2 of core
+    3,677 um2 / 45.36 um = 81.07 um, rounded to 300 rows of 0.27 um = 81.0 um
+
+The die keeps the margins of the first outline: 0.432 um on the west and
+east sides and 0.54 um on the north side for the supply ring, and 1.08 um
+on the south side, where ``flow/vpu_tile/floorplan.tcl`` places every
+signal pin clear of the M5 straps. That gives 45.36 + 2 x 0.432 = 46.224 um
+by 81.0 + 1.08 + 0.54 = 82.62 um.
+
+.. list-table:: Tile utilization by database
+   :header-rows: 1
+
+   * - Outline
+     - Database
+     - Utilization
+     - Record
+   * - first, core 45.36 x 90.72 um
+     - first route
+     - 55.4%
+     - ``tile_route_first.rst``
+   * - in use, core 45.36 x 81.0 um
+     - second route
+     - 62.5%
+     - ``tile_route_second.rst``
+   * - in use
+     - fourth route
+     - 62.3%
+     - ``tile_route_fourth.rst``
+   * - in use
+     - ECO on the fourth route
+     - 62.75%
+     - ``tile_eco_first.rst``
+   * - in use
+     - signed-off ECO, in the ``make signoff`` of commit ``5d6f00e``
+     - 62.76%
+     - ``top_route_sixth.rst`` (summary)
+
+The figures of the second and fourth routes are sign-off's, and the others
+come from ``checks/utilization.tcl`` (``make utilization``), which counts
+standard cells with their taps over the area of the rows and passes within
+one point of 62%. The signed-off tile has 2,283.9 um2 of cells without taps
+on this core (``signoff.csv``), and its die is within the specification's
+outline goal of 3,820 um2.

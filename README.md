@@ -26,7 +26,16 @@ corner, with two misses left: setup -54.4 ps at SS on `rst_n` and `stall`
 into the port column's clock-gate enables, and slew on 350 pins, 348 of
 them the far ends of the longest mantissa wires, which need repeaters
 ([runs/top_route_sixth.rst](runs/top_route_sixth.rst)). The
-leakage-recovery ECO has not started.
+eighth run (commit `39df157`, [runs/top_route_eighth.rst](runs/top_route_eighth.rst))
+added a repeater bay for the far mantissa wires, a supply mesh of twice the
+density and the port column's stall and reset enables at the registers' D
+inputs: IR drop fell to 1.28% of VDD and no store wire misses its slew, but
+setup at SS fell to -454 ps on the column's D inputs, 117 pins miss the
+slew limit and two port registers miss the skew limit. The tile's
+leakage-recovery ECO (`make leakage-tile`) swaps 3,363 cells to higher
+thresholds, takes leakage at TT from 34.4 to 11.0 uW and passed its own
+sign-off configuration on every check but the record; the top's has not
+started.
 
 ![The routed top's M6 and M7: the mantissa wires leave the port column on the west edge over the tile rows and drop to their tile pairs](runs/vpu_top_route.png)
 
@@ -49,7 +58,7 @@ leakage-recovery ECO has not started.
 | Global route | no overflow | tile 0; top 0 on the sixth run (144 on the second, 131,173 on the fifth, before the router kept M6 whole over the tiles) | [runs/top_route_sixth.rst](runs/top_route_sixth.rst), [runs/top_route_fifth.rst](runs/top_route_fifth.rst) |
 | Scan | full scan, chains by location | tile 4 chains of 404 to 406 flip-flops; top 32 chains of up to 863 through both levels, each through its two tile chains; the shift simulation passes on both final netlists | `checks/scan_shift` |
 | Vt mix after the recovery ECO | SLVT at most 25%, RVT at least 35% | no ECO yet; the signed-off tile has 14.5% SLVT and 66.9% RVT of cells | `flow/vt_report.py` |
-| IR drop | 1% in the tile, 2% at the top | tile 0.14%; top VDD 1.97% and VSS 1.80% (13.8 and 12.6 mV), bumps on a 43.2 um pitch | both levels' `signoff`, [runs/top_route_sixth.rst](runs/top_route_sixth.rst) |
+| IR drop | 1% in the tile, 2% at the top | tile 0.14%; top VDD 1.28% and VSS 1.19%, bumps on a 43.2 um pitch | both levels' `signoff`, [runs/top_route_eighth.rst](runs/top_route_eighth.rst) |
 | Power | reported at the signed-off period | tile 5.85 mW on the workload at TT; top 105.8 mW, each tile counted at its own 5.85 mW | the tile's signed-off run, the top's sixth run |
 
 Every figure above comes from the runs recorded in `runs/` (table in
@@ -93,24 +102,19 @@ Closed:
   [runs/top_route_sixth.rst](runs/top_route_sixth.rst)).
 
 Open, with every known miss and its figure in `signoff/pending`:
-- the top's setup at SS, -54.4 ps: `rst_n` and `stall` enter at the east
-  edge and cross the whole spine to the port column's clock-gate enables,
-  whose clock comes early; the repair could not rebuffer that path
-  (`RSZ-0075`), and one of its wires ran 110 um on M2. With the
-  resistance-aware layer assignment of commit `9213d49`, a global route
-  of the same tree gave -0.00 ps on its own parasitics; the route, ECO and
-  sign-off on that flow are not yet recorded;
-- the top's slew: 348 far ends of the longest mantissa wires over the
-  0.32 ns limit (up to 1.10 ns). A 366 um wire almost all on M6 still
-  reaches 0.75 ns, so every wire over about 200 um needs a repeater. A
-  trial on a copy of the flow, not in the repository, put 512 repeaters in
-  a 5.4 um channel between tile columns 3 and 4 (die 0.8% wider): on
-  global route's parasitics it left no slew miss (worst mantissa end
-  198 ps) and setup at +0.8 ps
-  ([runs/top_route_sixth.rst](runs/top_route_sixth.rst));
-- the top's IR drop is within its limit with little margin (VDD 1.97%
-  against 2%);
-- the leakage-recovery ECO with its Vt mix.
+- the top's setup at SS, -454 ps on the eighth run: `stall` and `rst_n`
+  enter at the east edge, and the port column now takes them at its
+  registers' D inputs through a chain of buffers along the spine; the
+  fan-out to about 2,000 gates and the column's early clock leave it short
+  ([runs/top_route_eighth.rst](runs/top_route_eighth.rst)); the flat timing
+  misses on the same paths;
+- the top's slew: 117 pins, 39 of them bay repeater inputs of load wires
+  (up to 0.387 ns) and the rest on the column's D-input fan-out;
+- the top's port skew: two port registers 70.8 ps from the mean, against
+  58.8 ps;
+- the tile's leakage-recovery ECO sign-off with `--record`, and the top's
+  leakage-recovery ECO, hand-off views from the ECO databases and release;
+- a `make signoff` from a clean checkout, not yet run end to end.
 
 ## Using the repository
 
