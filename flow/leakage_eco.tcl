@@ -1,4 +1,4 @@
-# Leakage recovery on the closed, routed tile, by threshold-voltage swaps
+# Leakage recovery on a closed, routed level, by threshold-voltage swaps
 #
 # Cells step up from SLVT to LVT and from LVT to RVT wherever setup and hold
 # stay met at SS, TT and FF. The three flavors share one layout apart from
@@ -38,6 +38,14 @@ foreach corner $corners list {WC_NLDM_LIB_FILES TC_NLDM_LIB_FILES BC_NLDM_LIB_FI
       set file $::env(LEAKAGE_LIB_DIR)/[file tail $file]
     }
     read_liberty -corner $corner $file
+  }
+}
+# The top's blocks, from the views of each corner
+foreach corner $corners list {ADDITIONAL_SLOW_LIBS ADDITIONAL_TYPICAL_LIBS ADDITIONAL_FAST_LIBS} {
+  if {[info exists ::env($list)]} {
+    foreach file $::env($list) {
+      read_liberty -corner $corner $file
+    }
   }
 }
 
@@ -105,7 +113,7 @@ proc report_state {label corners block} {
 }
 
 if {$mode eq "func"} {
-  report_state "Closed tile" $corners $block
+  report_state "Closed $::env(DESIGN_NAME)" $corners $block
 
   # candidates
   set clock_cells {}
@@ -292,10 +300,17 @@ report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -digits 2
 report_checks -path_delay min -digits 2
 
+# A check fails below zero, or in the functional mode below the closed
+# database's own worst slack where that is negative: the ECO may leave a
+# level no worse than it found it, and sign-off judges both.
 set failed {}
 dict for {corner slack} [worst_slacks $corners] {
   foreach side {setup hold} {
-    if {[dict get $slack $side] < 0} {
+    set floor 0
+    if {$mode eq "func"} {
+      set floor [expr {min(0, [dict get $start $corner $side])}]
+    }
+    if {[dict get $slack $side] < $floor} {
       lappend failed "$side [format %.2f [dict get $slack $side]] ps at $corner"
     }
   }

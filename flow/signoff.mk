@@ -9,13 +9,16 @@ SIGNOFF_SIDE_CPUS ?= 8-14
 SIGNOFF_SIDE_JOBS ?= 7
 SIGNOFF_SIDE_THREADS ?= 7
 SIGNOFF_TILE_CONFIG ?= signoff/vpu_tile.toml
+SIGNOFF_TILE_ECO_CONFIG ?= signoff/vpu_tile_eco.toml
 SIGNOFF_TOP_CONFIG ?= signoff/vpu_top.toml
+SIGNOFF_TOP_ECO_CONFIG ?= signoff/vpu_top_eco.toml
 SIGNOFF_ONLY ?=
 
 # ECO stages, as make targets that run on a level's routed database ahead of
-# its views. The views then read VIEWS_TILE_RESULTS and VIEWS_TOP_RESULTS.
-TILE_ECO_TARGETS ?= eco-tile
-TOP_ECO_TARGETS ?= eco-top
+# its views. The views then read VIEWS_TILE_RESULTS and VIEWS_TOP_RESULTS:
+# the tile's come from its leakage-recovery ECO.
+TILE_ECO_TARGETS ?= eco-tile leakage-tile
+TOP_ECO_TARGETS ?= eco-top leakage-top
 
 signoff_dir := build/signoff
 signoff_status := $(signoff_dir)/status
@@ -23,7 +26,7 @@ signoff_tile_stages = synth-tile floorplan-tile place-tile abstract-tile cts-til
 	$(TILE_ECO_TARGETS) views-tile
 signoff_top_stages = synth-top floorplan-top place-top cts-top route-top final-top \
 	$(TOP_ECO_TARGETS) views-top
-signoff_rows = vpu_tile-flow vpu_tile-signoff vpu_top-flow vpu_top-signoff $(own_checks)
+signoff_rows = vpu_tile-flow vpu_tile-signoff vpu_tile_eco-signoff vpu_top-flow vpu_top-signoff vpu_top_eco-signoff $(own_checks)
 
 # Parts call make through this name, so that make -n signoff lists them
 # without running their stages.
@@ -112,14 +115,18 @@ signoff:
 signoff-tile-flow:
 	$(call signoff_flow,vpu_tile,$(signoff_tile_stages))
 
+# the closed tile, then its leakage-recovery ECO, whose [frozen] table
+# starts from the closed tile
 signoff-tile-run:
 	$(call signoff_run,vpu_tile,$(SIGNOFF_TILE_CONFIG))
+	$(call signoff_run,vpu_tile_eco,$(SIGNOFF_TILE_ECO_CONFIG))
 
 signoff-top-flow:
 	$(call signoff_flow,vpu_top,$(signoff_top_stages))
 
 signoff-top-run:
 	$(call signoff_run,vpu_top,$(SIGNOFF_TOP_CONFIG))
+	$(call signoff_run,vpu_top_eco,$(SIGNOFF_TOP_ECO_CONFIG))
 
 # The project's own checks, on the routed netlists too. A failing check that
 # signoff/pending lists is pending. The detail is a failing check's first FAIL
@@ -155,7 +162,7 @@ signoff-summary:
 	{ \
 		echo "make signoff, $$(date -u '+%Y-%m-%d %H:%M UTC') (flow/signoff.mk)"; \
 		echo; \
-		printf '%-18s %-8s %s\n' Part Result Detail; \
+		printf '%-22s %-8s %s\n' Part Result Detail; \
 		for row in $(signoff_rows); do \
 			result=FAIL; \
 			detail="did not run"; \
@@ -167,7 +174,7 @@ signoff-summary:
 				pending) pending=$$((pending + 1)) ;; \
 				*) result=FAIL; failed=$$((failed + 1)) ;; \
 			esac; \
-			printf '%-18s %-8s %s\n' "$$(echo $$row | sed 's/^\(vpu_[a-z]*\)-/\1 /')" $$result "$$detail"; \
+			printf '%-22s %-8s %s\n' "$$(echo $$row | sed 's/^\(vpu_[a-z_]*\)-/\1 /')" $$result "$$detail"; \
 		done; \
 		if [ $$failed -gt 0 ]; then \
 			verdict="FAIL, not signed off"; \

@@ -1,8 +1,10 @@
 # Hand-off views of each level, from its routed database
 
 VIEWS_HOME ?= build/views
-VIEWS_TILE_RESULTS ?= $(backend_tile_eco)
-VIEWS_TOP_RESULTS ?= $(backend_top_eco)
+# The tile's views come from its leakage-recovery ECO (flow/leakage.mk),
+# which the top reads from the start.
+VIEWS_TILE_RESULTS ?= $(leakage_tile)
+VIEWS_TOP_RESULTS ?= $(leakage_top)
 VIEWS_STAGE ?= 6_final
 VIEWS_CPUS ?= $(BACKEND_CPUS)
 VIEWS_CORES ?= 4

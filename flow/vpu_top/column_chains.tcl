@@ -105,6 +105,7 @@ proc private_driver {iterm} {
 }
 set fenced_gates 0
 set bypassed 0
+set d_gates {}
 foreach register [$column_group getInsts] {
   set data [$register findITerm D]
   if {![[$register getMaster] isSequential] || $data eq "NULL"} {
@@ -122,6 +123,9 @@ foreach register [$column_group getInsts] {
     }
     if {[$gate getGroup] ne "NULL"} {
       if {[$gate getGroup] eq $column_group} {
+        if {![regexp {^(BUF|INV)} [[$gate getMaster] getName]]} {
+          lappend d_gates $gate
+        }
         foreach input [$gate getITerms] {
           if {[$input isInputSignal]} {
             lappend pending $input
@@ -144,6 +148,7 @@ foreach register [$column_group getInsts] {
     }
     $column_group addInst $gate
     $gate setLocation $x $y
+    lappend d_gates $gate
     incr gates
     incr fenced_gates
     foreach input [$gate getITerms] {
@@ -153,8 +158,22 @@ foreach register [$column_group getInsts] {
     }
   }
 }
-utl::info FLW 1026 "Fenced $fenced_gates gates beside the column registers they feed, $bypassed buffers between them\
-  removed."
+# These gates, and the logic gates that port_column.tcl fenced before them,
+# end every stall and reset path to the column, the longest paths of the
+# top, so they start on SLVT; the leakage-recovery ECO takes back what their
+# slack allows. Buffers stay as they are: ld_data's need their delay for
+# hold.
+set swapped 0
+foreach gate $d_gates {
+  set name [[$gate getMaster] getName]
+  set fast [[ord::get_db] findMaster [regsub {_(SL|L|R)$} $name _SL]]
+  if {$fast ne "NULL" && [$fast getName] ne $name} {
+    $gate swapMaster $fast
+    incr swapped
+  }
+}
+utl::info FLW 1026 "Fenced $fenced_gates gates beside the column registers they feed, $swapped D gates to SLVT,\
+  $bypassed buffers between them removed."
 
 # column_tree NET NAME: the resizer strings a net's buffers one after
 # another, which took 590 ps over the column's 1,000 loads at placement.
@@ -162,6 +181,17 @@ utl::info FLW 1026 "Fenced $fenced_gates gates beside the column registers they 
 # own COLUMN_TREE_CELL, just east of the column, driven from NET. Returns
 # the number of bands.
 set column_east [$column_box xMax]
+global band_nets band_net_of
+set band_nets {}
+set band_net_of {}
+
+# the band of COLUMN_TREE_BANDS along the column's height that ITERM is in
+proc band_of {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  set south [$::column_box yMin]
+  set band_height [expr {([$::column_box yMax] - $south) / $::env(COLUMN_TREE_BANDS)}]
+  return [expr {max(0, min(int(($y - $south) / $band_height), $::env(COLUMN_TREE_BANDS) - 1))}]
+}
 proc column_tree {net name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(COLUMN_TREE_CELL)]
@@ -170,13 +200,14 @@ proc column_tree {net name} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && ![string match INV* [[[$iterm getInst] getMaster] getName]]} {
-      lassign [$iterm getAvgXY] found x y
-      dict lappend loads [expr {min(int(($y - $south) / $band_height), $::env(COLUMN_TREE_BANDS) - 1)}] $iterm
+      dict lappend loads [band_of $iterm] $iterm
     }
   }
   foreach band [dict keys $loads] {
     set inst [odb::dbInst_create $block $master ${name}_$band]
     set wire [odb::dbNet_create $block ${name}_${band}_net]
+    dict set ::band_nets $wire [list $name $band]
+    dict set ::band_net_of $name $band $wire
     [$inst findITerm A] connect $net
     [$inst findITerm Y] connect $wire
     foreach iterm [dict get $loads $band] {
@@ -252,24 +283,45 @@ foreach port {stall rst_n} {
     $iterm connect $from
   }
 
-  # fan-out over the column, the complement's too
+  # fan-out over the column. The complement's loads get an inverter in each
+  # band, fed from that band's buffer: one twin of the inverter for the
+  # whole column, with its own band buffers, cost three stages on the store
+  # path at placement (53, 28 and 49 ps) where this costs one.
   set bands [column_tree $from ${port}_column]
-  set twins {}
+  set inverter_master [[ord::get_db] findMaster $::env(COLUMN_INVERTER_CELL)]
+  if {$inverter_master eq "NULL"} {
+    utl::error FLW 1035 "No cell $::env(COLUMN_INVERTER_CELL)."
+  }
+  set twins 0
   foreach item $inverted {
     lassign $item inverter far
-    set master [$inverter getMaster]
-    set twin [odb::dbInst_create $block $master ${port}_column_inverter_[llength $twins]]
-    set output [odb::dbNet_create $block ${port}_column_inverter_[llength $twins]_net]
-    lappend twins $twin
-    [$twin findITerm A] connect $from
-    [$twin findITerm Y] connect $output
+    set source ${port}_column_inverted_$twins
+    set by_band {}
     foreach iterm $far {
-      $iterm disconnect
-      $iterm connect $output
+      dict lappend by_band [band_of $iterm] $iterm
     }
-    $twin setLocation [expr {$column_east + $dbu}] [expr {$pin_y - [$master getHeight] / 2}]
-    $twin setPlacementStatus PLACED
-    incr bands [column_tree $output ${port}_column_inverted_[llength $twins]]
+    dict for {band iterms} $by_band {
+      set input $from
+      if {[dict exists $band_net_of ${port}_column $band]} {
+        set input [dict get $band_net_of ${port}_column $band]
+      }
+      set twin [odb::dbInst_create $block $inverter_master ${source}_$band]
+      set output [odb::dbNet_create $block ${source}_${band}_net]
+      [$twin findITerm A] connect $input
+      [$twin findITerm Y] connect $output
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      dict set band_nets $output [list $source $band]
+      dict set band_net_of $source $band $output
+      $twin setLocation [expr {$column_east + $dbu}] \
+        [expr {round([$column_box yMin] + ($band + 0.5) * ([$column_box yMax] - [$column_box yMin]) \
+          / $::env(COLUMN_TREE_BANDS))}]
+      $twin setPlacementStatus PLACED
+      incr bands
+    }
+    incr twins
 
     # the inverter itself to the middle of the loads it keeps
     set kept [leaves [[$inverter findITerm Y] getNet]]
@@ -287,8 +339,90 @@ foreach port {stall rst_n} {
   $from setDoNotTouch 1
   set removed [remove_idle_buffers]
   utl::info FLW 1023 "$port: $count chain cells to [llength $loads] loads west of $::env(COLUMN_CHAIN_WEST) um and\
-    [llength $inverted] inverter twins, $bands band buffers, $removed idle buffers removed."
+    [llength $inverted] inverters with a twin in each band, $bands band cells, $removed idle buffers removed."
 }
+# band copies of the column's shared enable gates
+# Synthesis gives the store register one shared gate for its enable
+# (rst_n and not stall), fed from the band nets and driving all 520 bits.
+# Its own tree over the column cost another three levels on the eighth run
+# (runs/top_route_eighth.rst). Each gate whose inputs are all band nets
+# and whose loads lie in more than one band gets a copy in each band, fed
+# from that band's nets and driving that band's loads.
+set shared {}
+dict for {net source} $band_nets {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock] || [string match BUF* [$master getName]]
+        || [string match INV* [$master getName]] || $inst in $shared} {
+      continue
+    }
+    set fed 1
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && ![dict exists $band_nets [$input getNet]]} {
+        set fed 0
+      }
+    }
+    if {$fed} {
+      lappend shared $inst
+    }
+  }
+}
+set copies 0
+foreach inst $shared {
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  set by_band {}
+  foreach iterm [leaves $output] {
+    dict lappend by_band [band_of $iterm] $iterm
+  }
+  if {[dict size $by_band] < 2} {
+    continue
+  }
+  set master [$inst getMaster]
+  dict for {band loads} $by_band {
+    set name [$inst getName]_band_$band
+    set copy [odb::dbInst_create $block $master $name]
+    set wire [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [dict get $band_nets [$iterm getNet]] source
+        set net [$iterm getNet]
+        if {[dict exists $band_net_of $source $band]} {
+          set net [dict get $band_net_of $source $band]
+        }
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+      } elseif {[$iterm isOutputSignal]} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $wire
+      }
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $wire
+    }
+    $copy setLocation [expr {$column_east + $dbu}] \
+      [expr {round([$column_box yMin] + ($band + 0.5) * ([$column_box yMax] - [$column_box yMin]) \
+        / $::env(COLUMN_TREE_BANDS))}]
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+set removed [remove_idle_buffers]
+if {$copies == 0} {
+  utl::error FLW 1033 "No shared gate between the column's band nets; the store enable's structure has changed."
+}
+utl::info FLW 1034 "$copies band copies of [llength $shared] shared gates on the column's band nets,\
+  $removed idle buffers removed."
+
 if {$chain_cells != $::env(COLUMN_CHAIN_CELLS)} {
   utl::error FLW 1024 "$chain_cells column chain cells, expected $::env(COLUMN_CHAIN_CELLS)."
 }

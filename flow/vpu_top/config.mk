@@ -68,12 +68,15 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {500 400}
 export POST_GLOBAL_PLACE_TCL = $(block_dir)/place_post.tcl
 # stall and rst_n chains to the port column (column_chains.tcl), at most
 # 80 um a segment, which with BUFx12f on M6 is about 35 ps at SS
-export COLUMN_CHAIN_CELL = BUFx12f_ASAP7_75t_L
+export COLUMN_CHAIN_CELL = BUFx12f_ASAP7_75t_SL
 export COLUMN_CHAIN_SPACING = 80
 export COLUMN_CHAIN_WEST = 30
 export COLUMN_CHAIN_CELLS = 12
-export COLUMN_TREE_CELL = BUFx16f_ASAP7_75t_L
-export COLUMN_TREE_BANDS = 8
+export COLUMN_TREE_CELL = BUFx16f_ASAP7_75t_SL
+export COLUMN_INVERTER_CELL = INVx8_ASAP7_75t_SL
+# 16 bands of about 12 um: each band's copy of the store enable gate drives
+# about 33 bits; with 8 bands the resizer strung three buffers behind it
+export COLUMN_TREE_BANDS = 16
 export POST_RESIZE_TCL = $(flow_dir)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(block_dir)/place_repair.tcl
 # every timing repair at the top skips pin swapping, buffer removal and gate
@@ -94,6 +97,13 @@ export SKIP_REPORT_METRICS = 1
 export TILE_CLOCK_INSERTION ?=
 # useful skew: the tiles' registers this many ps (SS) after the spine's
 export TILE_CLOCK_LATE = 40
+# the port column's registers this many ps (SS) after the spine's
+# (flow/vpu_top/cts_post.tcl); each ps later costs the same in hold delay on
+# every ld_data bit
+export COLUMN_CLOCK_LATE = 0
+# a top register on a port path that comes more than this many ps (SS)
+# before the mean gets delay buffers at its clock pin
+export PORT_CLOCK_WINDOW = 30
 export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_L
 export CLOCK_TRUNK_SPACING = 100
 export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L

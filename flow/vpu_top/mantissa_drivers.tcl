@@ -62,8 +62,11 @@ proc pin_x {iterm} {
 # A driver named NAME that takes over the loads LOADS of NET, on a new net
 # NAME_net (a wire and a cell of one name would break the netlist). The
 # tile pin's x in um, PIN_X, chooses the driver cell.
-proc split_net {net loads name pin_x} {
-  set master [expr {$pin_x > $::env(MANTISSA_FAR_X) ? $::far_master : $::driver_master}]
+# A load wire that ends at a repeater in the bay (FAR 1) gets the stronger
+# cell too: with BUFx6f, 39 such wires of 150 to 250 um reached up to
+# 0.387 ns of slew at the repeater's input (runs/top_route_eighth.rst).
+proc split_net {net loads name pin_x {far 0}} {
+  set master [expr {$far || $pin_x > $::env(MANTISSA_FAR_X) ? $::far_master : $::driver_master}]
   if {$master eq $::far_master} {
     incr ::far_drivers
   }
@@ -151,7 +154,8 @@ foreach tile [$block getInsts] {
         utl::warn FLW 992 "[$tile getName]/$pin is not fed from the port column."
         continue
       }
-      set driver [split_net $long [list $input] mantissa_load_$loads_split [pin_x $iterm]]
+      set driver [split_net $long [list $input] mantissa_load_$loads_split [pin_x $iterm] \
+        [expr {[pin_x $iterm] > $::bay_x}]]
       $port_group addInst $driver
       add_repeater $driver [pin_x $iterm] load $loads_split
       incr loads_split
@@ -177,4 +181,5 @@ if {$::repeaters != $::env(MANTISSA_REPEATERS)} {
 utl::info FLW 996 "$::repeaters mantissa repeaters ($::env(MANTISSA_REPEATER_CELL)) in the bay, for the tile\
   pins east of x = $bay_x um."
 utl::info FLW 993 "Mantissa wires with a driver at each end: $loads_split loads, $stores_split stores,\
-  $::far_drivers of them to tile pins east of $::env(MANTISSA_FAR_X) um with $::env(MANTISSA_FAR_DRIVER_CELL)."
+  $::far_drivers of them with $::env(MANTISSA_FAR_DRIVER_CELL) (tile pins east of $::env(MANTISSA_FAR_X) um and load\
+  wires into the bay)."
