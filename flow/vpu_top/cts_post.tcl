@@ -164,15 +164,30 @@ foreach inst [$column_group getInsts] {
 if {[llength $column_registers] < 1000} {
   utl::error FLW 1031 "Only [llength $column_registers] registers found in the port column."
 }
+# A spine side keeps its registers outside the column; one left without
+# any, and a column gate without registers, is no side.
+set column_set {}
+foreach iterm $column_registers {
+  dict set column_set $iterm 1
+}
+set empty {}
 dict for {name side} $sides {
   if {[lindex $side 1] eq "spine"} {
     set kept {}
     foreach pin [lindex $side 2] {
-      if {[sta::sta_to_db_pin $pin] ni $column_registers} {
+      if {![dict exists $column_set [sta::sta_to_db_pin $pin]]} {
         lappend kept $pin
       }
     }
     dict set sides $name [lreplace $side 2 2 $kept]
+  }
+}
+foreach group {sides column_sides} {
+  dict for {name side} [set $group] {
+    if {[lindex $side 2] eq ""} {
+      dict unset $group $name
+      lappend empty $name
+    }
   }
 }
 
@@ -191,6 +206,9 @@ dict for {name side} $column_sides {
   set target [expr {max($target, [side_latency $side] - $column_late)}]
 }
 puts $report [format "target latency %.1f ps" $target]
+if {$empty ne ""} {
+  puts $report "sides without registers, left out: $empty"
+}
 set added 0
 dict for {name side} $sides {
   lassign [delay_to $name [lindex $side 0] [list side_latency $side] $target] before latency count
@@ -245,16 +263,23 @@ foreach {side search} [list endpoint [list -from $port_inputs] startpoint [list 
   }
 }
 unset_case_analysis [get_ports scan_en]
-# Late arrivals at SS throughout, the mean over the top's registers (the
-# tiles are blocks, which the port skew check leaves out too).
-set mean_arrival [late_arrival [dict values $register_pins]]
+# Late arrivals at SS throughout, the mean over the top's registers. The
+# tiles' clock pins count as registers in the timer but are blocks, which
+# the port skew check leaves out too.
+set top_registers {}
+dict for {iterm pin} $register_pins {
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    dict set top_registers $iterm $pin
+  }
+}
+set mean_arrival [late_arrival [dict values $top_registers]]
 set window $::env(PORT_CLOCK_WINDOW)
 set report [open $::env(REPORTS_DIR)/4_cts_trunk.rpt a]
 puts $report [format "mean late arrival %.1f ps at SS; port registers held within %.1f ps before it" \
   $mean_arrival $window]
 set port_count 0
 set late_count 0
-dict for {iterm pin} $register_pins {
+dict for {iterm pin} $top_registers {
   set inst [$iterm getInst]
   if {![dict exists $port_cells $inst]} {
     continue
