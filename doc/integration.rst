@@ -11,14 +11,13 @@ synchronizer. What the ports do cycle by cycle is binding in *Bokhtar-VPU
 interface*. These notes give what is needed to place, power, clock and time
 the block, or to build a top of one's own from sixteen tiles.
 
-The tile is signed off (``runs/tile_eco_second.rst``). The top is not. Its
-figures below come from its sixth run (``runs/top_route_sixth.rst``, commit
-``5d6f00e``), which had a die 3.24 um narrower, a supply mesh of half the
-density and no repeater bay, and they will be replaced by the first run of
-the current floorplan (commit ``521a701``). The leakage-recovery ECO has not
-run at either level, so every view described here comes from the earlier
-slew, setup and hold ECO and will be written again from the recovery ECO's
-database.
+The tile is signed off, both its closed database and its leakage-recovery
+ECO, from which its views are written (``runs/top_route_ninth.rst``,
+*Bokhtar-VPU leakage recovery*). The top is not. Its figures below come
+from its sixth run (``runs/top_route_sixth.rst``, commit ``5d6f00e``), which
+had a die 3.24 um narrower, a supply mesh of half the density and no
+repeater bay; the runs of the current floorplan (eighth and ninth) have not
+yet passed sign-off, and the top's leakage-recovery ECO has not run.
 
 Outlines
 --------
@@ -535,7 +534,9 @@ Hand-off views
 
 ``make views`` (or ``make views-tile`` and ``make views-top``) writes the
 views of each level into ``build/views/LEVEL`` from the database that the
-level's ECO left (``make eco-tile``, ``make eco-top``). It reads those
+level's leakage-recovery ECO left (``make leakage-tile``, ``make
+leakage-top``, after the slew, setup and hold ECO of ``make eco-tile`` and
+``make eco-top``). It reads those
 databases as files and never starts a route. ``make signoff`` builds both
 levels from a clean checkout to their views and runs sign-off on them. GDS,
 netlists and SPEF are never committed, so each delivery rebuilds them.
@@ -585,10 +586,10 @@ as the top's own obstructions, and puts the tiles back on the handed-off
 master before the detailed router runs (``runs/top_route_sixth.rst``). The
 handed-off files are never edited.
 
-The tile's views in ``build/views/vpu_tile`` come from the signed-off ECO
-database (``runs/tile_eco_second.rst``). The top's views there still come
-from the sixth run, with the 396.198 um die, and will be written again by
-the run of commit ``521a701``.
+The tile's views in ``build/views/vpu_tile`` come from its leakage-recovery
+ECO, signed off with ``signoff/vpu_tile_eco.toml`` (``runs/top_route_ninth.rst``),
+and the top is built against them from its floorplan on. The top's views come
+from its own leakage-recovery ECO once a run reaches it.
 
 What was checked
 ----------------
@@ -631,10 +632,10 @@ What was checked
 
 The following was not checked:
 
-- the top at commit ``521a701``, with the repeater bay, the denser mesh and
-  the port column's new enables, beyond its floorplan and placement;
-- the leakage-recovery ECO at either level, its Vt mix and its leakage
-  report, which have not run;
+- the top of the current floorplan through a whole sign-off that passes
+  (``runs/top_route_eighth.rst``, ``runs/top_route_ninth.rst``);
+- the top's leakage-recovery ECO, its Vt mix and its leakage, which have
+  not run (the tile's are in *Bokhtar-VPU leakage recovery*);
 - the floorplan check on the top with the repeater bay;
 - the top's views in any SoC, and the clock-tree arcs of its Liberty views;
 - current density at the source points and in the mesh, which sign-off

@@ -290,6 +290,26 @@ area the standard-cell area in um2 without taps and fill.
      - 0
      - 2,284
      - ``top_route_eighth.rst``
+   * - top, ninth: the port column as its own clock sides, band copies of its enables, from an empty ``build/``
+     - top
+     - global route; detailed route stopped with 2 markers
+     - -0.015
+     - -0.056
+     - met
+     - 0
+     - 2
+     - 2,324
+     - ``top_route_ninth.rst``
+   * - tile, rebuilt from an empty ``build/``, closed and leakage-recovery ECO
+     - tile
+     - ECO; views; whole sign-off of both (PASS)
+     - +0.006
+     - 0
+     - +0.004
+     - 0
+     - 0
+     - 2,284
+     - ``top_route_ninth.rst``
 
 Records that decided something without a layout: ``sizing.rst`` (cell
 counts and the register-file depth) and ``bench.rst`` (throughput window and

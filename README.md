@@ -11,31 +11,29 @@ port registers in a column on its west edge.
 
 ![The routed lane tile, 46.224 x 82.62 um, with its pins on the south edge](runs/vpu_tile_route.png)
 
-The lane tile is **signed off**: its whole `signoff` run inside
-`make signoff` at commit `9354958`, with the ECO that puts the operand-pair
-clock gate on SLVT, and the run with `--record` after it ended SIGNOFF PASS
-(26 passed; setup +8.5 ps at SS, hold +3.6 ps at FF;
-[runs/tile_eco_second.rst](runs/tile_eco_second.rst), figures in
-[runs/signoff.csv](runs/signoff.csv)); it passed again (27 checks) inside
-the `make signoff` of commit `5d6f00e`. The top is **not signed off**.
-`make signoff` completed for the first time at commit `5d6f00e`: the top's
-sixth run, from the fifth run's tree, ended global route without overflow
-once the router no longer halved M6 over the tiles, routed with 0 markers,
-and its whole `signoff` run passed DRC, LVS, IR, clocks and hold at every
-corner, with two misses left: setup -54.4 ps at SS on `rst_n` and `stall`
-into the port column's clock-gate enables, and slew on 350 pins, 348 of
-them the far ends of the longest mantissa wires, which need repeaters
-([runs/top_route_sixth.rst](runs/top_route_sixth.rst)). The
-eighth run (commit `39df157`, [runs/top_route_eighth.rst](runs/top_route_eighth.rst))
-added a repeater bay for the far mantissa wires, a supply mesh of twice the
-density and the port column's stall and reset enables at the registers' D
-inputs: IR drop fell to 1.28% of VDD and no store wire misses its slew, but
-setup at SS fell to -454 ps on the column's D inputs, 117 pins miss the
-slew limit and two port registers miss the skew limit. The tile's
-leakage-recovery ECO (`make leakage-tile`) swaps 3,363 cells to higher
-thresholds, takes leakage at TT from 34.4 to 11.0 uW and passed its own
-sign-off configuration on every check but the record; the top's has not
-started.
+The lane tile is **signed off**, both its closed database
+(`signoff/vpu_tile.toml`, 28 checks) and its leakage-recovery ECO
+(`signoff/vpu_tile_eco.toml`, 29 checks: 3,363 cells to higher thresholds,
+leakage at TT 34.4 to 11.0 uW, setup +5.9 ps at SS, hold +3.6 ps at FF).
+Both passed inside `make signoff` at commit `070b003`, on a tile rebuilt
+from an empty `build/` that gave the same figures as the rows of
+[runs/signoff.csv](runs/signoff.csv)
+([runs/top_route_ninth.rst](runs/top_route_ninth.rst),
+[doc/leakage.rst](doc/leakage.rst)). The tile's views, which the top reads,
+come from the ECO database. The top is **not signed off**. Its sixth run
+(commit `5d6f00e`, [runs/top_route_sixth.rst](runs/top_route_sixth.rst))
+passed DRC, LVS, IR, clocks and hold and missed setup by 54.4 ps at SS on
+`rst_n` and `stall` into the port column, and slew on 350 far ends of
+mantissa wires. The eighth run (commit `39df157`,
+[runs/top_route_eighth.rst](runs/top_route_eighth.rst)) added a repeater bay
+and a mesh of twice the density (IR drop 1.28% of VDD) but missed setup by
+454 ps on the column's D-input enables. The ninth run (commit `070b003`)
+clocks the column as its own sides of the trunk balance and gives each band
+of the column its own copies of the enable gates: at global route the
+column's stall and reset paths are met (+6.5 ps, from -64.9 ps on 1,091
+endpoints), and what is left is `stall` into four western tiles (-15.3 ps).
+Its detailed route did not converge (two markers at the column's east edge
+after 40 iterations) and was stopped, so it has no sign-off result.
 
 ![The routed top's M6 and M7: the mantissa wires leave the port column on the west edge over the tile rows and drop to their tile pairs](runs/vpu_top_route.png)
 
@@ -47,7 +45,7 @@ started.
 | Bench | every run passes | 10 of 10 runs pass (15,003 cycles) | `make bench` |
 | Mutants caught | 26 of 30, 14 of 20 in control | tile 30 of 30 and 18 of 20, top 28 of 30 and 20 of 20 | `signoff --only mutants` ([doc/verification.rst](doc/verification.rst)) |
 | Coverage | 90% of lines and branches | 100%, 100% | tile ECO's `signoff` |
-| Clock, tile | 1.176 ns at SS, 35 ps uncertainty, 5% OCV | setup +8.5 ps at SS, hold +3.6 ps at FF | [runs/tile_eco_second.rst](runs/tile_eco_second.rst) |
+| Clock, tile | 1.176 ns at SS, 35 ps uncertainty, 5% OCV | setup +8.5 ps at SS, hold +3.6 ps at FF; after the leakage-recovery ECO +5.9 and +3.6 ps | [runs/tile_eco_second.rst](runs/tile_eco_second.rst), [runs/top_route_ninth.rst](runs/top_route_ninth.rst) |
 | Clock, top | the same | setup -54.4 ps at SS, +37.1 at TT, +86.6 at FF; hold +9.8 ps at FF; port skew within its limit; flat across both levels: setup -124 ps at SS, hold +3 ps | [runs/top_route_sixth.rst](runs/top_route_sixth.rst) |
 | Tile size | about 22,000 cells (plan's estimate) | 16,978 synthesized, 16,685 after the ECO, at 24 register-file entries | `flow/vt_report.py` on the signed-off tile |
 | Spine size | about 14,000 cells (plan's estimate) | 6,334 synthesized, 9,694 placed, port column included | [runs/sizing.rst](runs/sizing.rst) |
@@ -55,20 +53,22 @@ started.
 | Channels | at most 10 um | 2.16 um between tiles, 4.32 um east of the port column | `make check-floorplan-placed` |
 | Layers | tile M1 to M5, top M1 to M7, M8 and M9 for supplies | both levels routed within their layers | both levels' `signoff` |
 | Routing | no router marker, DRC or LVS error | tile 0 markers, DRC and LVS clean; top 0 markers, DRC and LVS clean | [runs/tile_eco_second.rst](runs/tile_eco_second.rst), [runs/top_route_sixth.rst](runs/top_route_sixth.rst) |
-| Global route | no overflow | tile 0; top 0 on the sixth run (144 on the second, 131,173 on the fifth, before the router kept M6 whole over the tiles) | [runs/top_route_sixth.rst](runs/top_route_sixth.rst), [runs/top_route_fifth.rst](runs/top_route_fifth.rst) |
+| Global route | no overflow | tile 0; top 0 on the sixth, eighth and ninth runs (144 on the second, 131,173 on the fifth, before the router kept M6 whole over the tiles) | [runs/top_route_sixth.rst](runs/top_route_sixth.rst), [runs/top_route_fifth.rst](runs/top_route_fifth.rst) |
 | Scan | full scan, chains by location | tile 4 chains of 404 to 406 flip-flops; top 32 chains of up to 863 through both levels, each through its two tile chains; the shift simulation passes on both final netlists | `checks/scan_shift` |
-| Vt mix after the recovery ECO | SLVT at most 25%, RVT at least 35% | no ECO yet; the signed-off tile has 14.5% SLVT and 66.9% RVT of cells | `flow/vt_report.py` |
+| Vt mix after the recovery ECO | SLVT at most 25%, RVT at least 35% | tile 1.3% SLVT and 85.7% RVT of cells (14.5% and 66.9% before the ECO); top: no ECO yet | `flow/vt_report.py` in `make leakage-tile`, [doc/leakage.rst](doc/leakage.rst) |
 | IR drop | 1% in the tile, 2% at the top | tile 0.14%; top VDD 1.28% and VSS 1.19%, bumps on a 43.2 um pitch | both levels' `signoff`, [runs/top_route_eighth.rst](runs/top_route_eighth.rst) |
-| Power | reported at the signed-off period | tile 5.85 mW on the workload at TT; top 105.8 mW, each tile counted at its own 5.85 mW | the tile's signed-off run, the top's sixth run |
+| Power | reported at the signed-off period | tile 5.85 mW on the workload at TT, 5.67 mW after the leakage-recovery ECO; top 105.8 mW, each tile counted at its own 5.85 mW | the tile's signed-off runs, the top's sixth run |
 
 Every figure above comes from the runs recorded in `runs/` (table in
-[runs/index.rst](runs/index.rst)), on the RTL of commit `b20552a`. The
-tile's come from its whole `signoff` run inside `make signoff` at commit
-`9354958` (the fourth route of the flow of commit `4d8f393`, rebuilt
-unchanged from the flow of commit `4c175ef`, and the ECO of commit
-`cd362d7`); the top's from its sixth run, inside the first complete
-`make signoff`, at commit `5d6f00e` (placement and tree of the flow of
-commit `9354958`, route and ECO of commit `5d6f00e`).
+[runs/index.rst](runs/index.rst)), on the RTL of commit `b20552a` (the
+tile) and of commit `521a701` (the top, whose port column changed). The
+tile's closed figures come from its whole `signoff` run inside
+`make signoff` at commit `9354958` (the fourth route of the flow of commit
+`4d8f393` and the ECO of commit `cd362d7`), its ECO figures from the
+`make signoff` of commit `070b003`, in which both tile runs passed again on
+a tile rebuilt from an empty `build/`; the top's from its sixth run at
+commit `5d6f00e`, its eighth at `39df157` and its ninth at `070b003`, as
+each row names.
 
 ## Status
 
@@ -101,20 +101,28 @@ Closed:
   tree to the summary (`build/signoff/summary.txt`, quoted in
   [runs/top_route_sixth.rst](runs/top_route_sixth.rst)).
 
+- the tile's leakage-recovery ECO (`make leakage-tile`) with its own
+  sign-off configuration, `[frozen]` from the closed tile: SIGNOFF PASS,
+  figures in `runs/signoff.csv`; the tile's views are written from it.
+
 Open, with every known miss and its figure in `signoff/pending`:
-- the top's setup at SS, -454 ps on the eighth run: `stall` and `rst_n`
-  enter at the east edge, and the port column now takes them at its
-  registers' D inputs through a chain of buffers along the spine; the
-  fan-out to about 2,000 gates and the column's early clock leave it short
-  ([runs/top_route_eighth.rst](runs/top_route_eighth.rst)); the flat timing
-  misses on the same paths;
-- the top's slew: 117 pins, 39 of them bay repeater inputs of load wires
-  (up to 0.387 ns) and the rest on the column's D-input fan-out;
-- the top's port skew: two port registers 70.8 ps from the mean, against
-  58.8 ps;
-- the tile's leakage-recovery ECO sign-off with `--record`, and the top's
-  leakage-recovery ECO, hand-off views from the ECO databases and release;
-- a `make signoff` from a clean checkout, not yet run end to end.
+- the top's setup at SS: the eighth run missed by 454 ps on the port
+  column's D-input enables; the ninth run meets them at global route
+  (+6.5 ps) and misses by 15.3 ps on `stall` into four western tiles
+  ([runs/top_route_ninth.rst](runs/top_route_ninth.rst)); the flat timing
+  misses on the same class of paths;
+- the top's detailed route: the ninth run's did not converge (two markers
+  at the port column's east edge, where the column's band cells and its
+  load drivers stand beside about 2,500 hold buffers) and was stopped;
+- the top's slew and port skew, last measured on the eighth run (117 pins,
+  and two port registers 70.8 ps from the mean against 58.8 ps), which the
+  ninth run's changes address and no sign-off has measured yet;
+- the top's leakage-recovery ECO (`make leakage-top`, configuration
+  `signoff/vpu_top_eco.toml`), its views and the release, which wait for a
+  closed top;
+- a `make signoff` from a clean checkout that reaches the summary: the
+  ninth run started from an empty `build/` but was stopped in the top's
+  detailed route.
 
 ## Using the repository
 
