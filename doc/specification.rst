@@ -471,7 +471,13 @@ AND-OR gate, which the flow fences into the column beside its register (the
 column grew from 5.0 to 6.1 um for them). Those loads would slow the tree
 that also carries ``stall`` to the tiles, so each pin has its own chain of
 ``BUFx12f`` along the middle of the spine to the column, at most 80 um a
-segment on M6 and M7 (``flow/vpu_top/column_chains.tcl``).
+segment on M6 and M7 (``flow/vpu_top/column_chains.tcl``). The chain's last
+cell drives one ``BUFx16f`` for each of 16 bands of the column, about 12 um
+each. The enable that synthesis shares over the 520 store bits (``rst_n``
+and not ``stall``) gets a copy of its gate in each band, and ``stall``'s
+complement an inverter in each band, so that no path crosses a second tree;
+the column's D gates start on SLVT. On the ninth run's global route the
+column's stall and reset paths were met (``runs/top_route_ninth.rst``).
 
 .. list-table:: Port column enables
    :header-rows: 1
@@ -617,7 +623,17 @@ the tree builder builds only below the heads. The west column hangs off the
 westmost tap. After the tree, delay buffers go in front of each tile driver
 and head until all arrive within half a buffer delay of the latest, counting
 each tile's insertion delay from its timing view, so that registers on both
-sides of a tile port see nearly the same clock.
+sides of a tile port see nearly the same clock. The port column's clock
+gates, and its one register on the free clock, are sides of their own,
+with the delay buffers at their clock pins: on tap 0's spine side they
+came about 50 ps before the mean (``runs/top_route_eighth.rst``). Where a
+column side is later than every other side, the target rises to it. Then
+every top register on a port path more than 30 ps before the mean gets
+delay buffers at its own clock pin (``PORT_CLOCK_WINDOW``), since the port
+skew limit holds them within 58.8 ps of it. The balance reads placement
+parasitics with the clock wires at M5's resistance; on the ninth run's
+global route, with the clock on M6 and M7, the column came 56 ps before the
+input delays' reference register (``runs/top_route_ninth.rst``).
 
 .. list-table:: Clock arrival across both levels (routed top after its ECO on the tile's final views, ``make clock-report-top FLOW_VARIANT=eco``, ``runs/top_route_sixth.rst``)
    :header-rows: 1

@@ -145,3 +145,22 @@ What it shows, and what comes next
   the band cells (47) and 64 more ``BUFx12f`` load drivers than before, next
   to the strip of hold buffers. The column and its east channel need room
   for those before the next route.
+
+A second trial on the copy of the flow (CPUs 0-7 after the run was
+stopped, not committed) took both steps together from the floorplan: clock
+wires at M6's resistance, and the column 2.16 um wider (8.262 um, die
+402.678 um wide, 75,671 um2 against the goal of 76,000). It showed two
+things that the next change must handle, and was stopped after global
+route:
+
+- In that placement the column's clock gates share tap 0's head with
+  spine registers. Delay buffers for the spine side at the head then delay
+  the column too: its sides came to 488 to 489 ps against a target of
+  416.6 ps, 68 port registers needed delay buffers, and hold repair took
+  3,090 buffers. The column needs a head of its own on the trunk.
+- Global route ended with 51,214 overflow (M7 42,985, M6 8,187), against 0
+  with the committed outline: moving every tile 2.16 um east is not free.
+  A wider column must keep the tiles' x positions, for example by taking
+  the width from the channel east of the column or from the repeater bay,
+  or move the tiles by a step that the M6 and M7 tracks and the tiles' pins
+  share.
