@@ -94,20 +94,23 @@ define signoff_run
 	printf '%s\n%s\n' $$result "$$detail" > $(signoff_status)/$(1)-signoff
 endef
 
-.PHONY: signoff signoff-tile-flow signoff-tile-run signoff-top-flow signoff-top-run signoff-checks signoff-summary
+.PHONY: signoff signoff-tile-flow signoff-tile-run signoff-top-flow signoff-top-run signoff-top-eco-run signoff-checks \
+	signoff-summary
 
 signoff_side = SIGNOFF_CPUS=$(SIGNOFF_SIDE_CPUS) SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) \
 	CHECKS_THREADS=$(SIGNOFF_SIDE_THREADS)
 
-# Every part runs, whatever the earlier ones gave. The tile's signoff run
-# goes beside the top's flow, and the own checks beside the top's run.
+# Every part runs, whatever the earlier ones gave. The tile's signoff runs
+# go beside the top's flow; the own checks and then the top ECO's run beside
+# the closed top's run.
 signoff:
 	@rm -rf $(signoff_status)
 	-@$(MAKE) --no-print-directory signoff-tile-flow
 	-@$(MAKE) --no-print-directory signoff-tile-run $(signoff_side) & \
 		$(MAKE) --no-print-directory signoff-top-flow; \
 		wait
-	-@$(MAKE) --no-print-directory signoff-checks $(signoff_side) & \
+	-@{ $(MAKE) --no-print-directory signoff-checks $(signoff_side); \
+		$(MAKE) --no-print-directory signoff-top-eco-run $(signoff_side); } & \
 		$(MAKE) --no-print-directory signoff-top-run; \
 		wait
 	@$(MAKE) --no-print-directory signoff-summary
@@ -126,6 +129,10 @@ signoff-top-flow:
 
 signoff-top-run:
 	$(call signoff_run,vpu_top,$(SIGNOFF_TOP_CONFIG))
+
+# the top's leakage-recovery ECO, whose [frozen] table starts from the
+# closed top
+signoff-top-eco-run:
 	$(call signoff_run,vpu_top_eco,$(SIGNOFF_TOP_ECO_CONFIG))
 
 # The project's own checks, on the routed netlists too. A failing check that

@@ -141,7 +141,7 @@ is signed off); OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`); Yosys with
 | `make leakage-tile`, `make leakage-top` | the leakage-recovery ECO of each level on its closed, routed database (threshold-voltage swaps by slack, `flow/leakage_eco.tcl`), into the `leakage` variant |
 | `make views` | the hand-off views of both levels in `build/views/LEVEL`, from the leakage-recovery ECO databases: LEF, Liberty at slow, typical and fast, netlist, SPEF, SDC of each mode, GDS |
 | `make checks` | the project's own checks beside `signoff`: four-state simulation, scan shift, utilization, Vt shares, flat timing |
-| `make signoff` | every level from a clean checkout to GDS and views, ECOs included, `signoff run` on each closed level and on each leakage-recovery ECO (`signoff/vpu_tile_eco.toml`, `signoff/vpu_top_eco.toml`), the own checks on the ECO databases, and one summary in `build/signoff/summary.txt`; the levels' flows and the top's runs on CPUs 0-7, the tile's runs and the own checks beside them on CPUs 8-14 (hours; outside CI) |
+| `make signoff` | every level from a clean checkout to GDS and views, ECOs included, `signoff run` on each closed level and on each leakage-recovery ECO (`signoff/vpu_tile_eco.toml`, `signoff/vpu_top_eco.toml`), the own checks on the ECO databases, and one summary in `build/signoff/summary.txt`; the levels' flows and the closed top's run on CPUs 0-7, the tile's runs, the own checks and then the top ECO's run beside them on CPUs 8-14 (hours; outside CI) |
 | `make clock-report-top` | clock latency and skew across the top and the tiles |
 
 `build/` holds every generated file and is never committed.
