@@ -135,8 +135,12 @@ clean-backend-tile:
 # The top lays its own clock trunk before the tree builder and balances it
 # after, then runs the shared steps (flow/vpu_top/cts_pre.tcl, cts_post.tcl).
 # Its global route has layer settings of its own (flow/vpu_top/route_layers.tcl).
+# The tree stage's hold repair on the port column's inputs may use the
+# kit's RVT delay cells (flow/vpu_top/cts_post.tcl): on the ninth run's tree
+# they took 1,571 cells where BUFx2 took 2,510.
+HOLD_DELAY_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 backend_top_settings = PRE_CTS_TCL=$(CURDIR)/flow/vpu_top/cts_pre.tcl \
-	POST_CTS_TCL=$(CURDIR)/flow/vpu_top/cts_post.tcl
+	POST_CTS_TCL=$(CURDIR)/flow/vpu_top/cts_post.tcl HOLD_DELAY_CELLS='$(HOLD_DELAY_CELLS)'
 backend_top_cts_flow := flow/vpu_top/cts_pre.tcl flow/vpu_top/cts_post.tcl flow/vpu_top/clock_trunk.tcl \
 	flow/vpu_top/tile_clock.tcl
 # The spine's global route ends with a few gcells one track over after its

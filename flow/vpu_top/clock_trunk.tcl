@@ -221,11 +221,38 @@ foreach iterm $spine_sinks {
 }
 lappend spine_sinks {*}$copies
 
+# the port column on a head of its own
+# The column's clock gates and registers hang on the tap nearest the
+# column, by a head of their own just east of it. On a shared head, delay
+# that the balance put in front of the spine's registers delayed the column
+# too: in a trial where the column shared tap 0's head, the column came 72
+# ps after the target and hold repair took 3,090 buffers
+# (runs/top_route_ninth.rst). cts_post.tcl balances the column's gates one
+# by one.
+set column_group [$block findGroup port_column]
+if {$column_group eq "NULL"} {
+  utl::error FLW 1036 "No port_column group."
+}
+set column_box [lindex [[$column_group getRegion] getBoundaries] 0]
+set column_head ""
+set column_sinks 0
+
 # spine sinks on the nearest tap's head
 set heads {}
 foreach iterm $spine_sinks {
   lassign [$iterm getAvgXY] found x y
   set x [microns $x]
+  if {[[$iterm getInst] getGroup] eq $column_group} {
+    if {$column_head eq ""} {
+      set west_pair [lindex [lsort -real -stride 2 -index 1 $tap_xs] 0]
+      set column_head [clock_buffer $trunk_master clk_head_column \
+        [expr {[microns [$column_box xMax]] + 0.5}] $spine_y [dict get $tap_nets $west_pair] clk_column]
+      dict set heads column $column_head
+    }
+    move_sink $iterm $column_head
+    incr column_sinks
+    continue
+  }
   set nearest ""
   dict for {pair tap_x} $tap_xs {
     if {$nearest eq "" || abs($tap_x - $x) < abs([dict get $tap_xs $nearest] - $x)} {
@@ -245,4 +272,9 @@ set head_nets [lmap head [dict values $heads] {$head getName}]
 set ::env(CTS_ARGS) [list -clk_nets $head_nets -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -repair_clock_nets]
-utl::info FLW 984 "Clock trunk: $trunk_count buffers, [dict size $tap_nets] taps, [dict size $heads] spine heads, $direct gates driving their registers directly, $clones band copies of the larger ones."
+if {$column_sinks < 40} {
+  utl::error FLW 1037 "Only $column_sinks clock sinks in the port column."
+}
+utl::info FLW 984 "Clock trunk: $trunk_count buffers, [dict size $tap_nets] taps, [dict size $heads] heads (the\
+  port column's with $column_sinks sinks), $direct gates driving their registers directly, $clones band copies of\
+  the larger ones."

@@ -261,6 +261,8 @@ foreach port {stall rst_n} {
   set count [expr {int(ceil(double($pin_x - $west_limit) / $spacing)) + 1}]
   set step [expr {($pin_x - $west_limit) / ($count - 1)}]
   set from $root
+  set chain_xs {}
+  set chain_nets {}
   for {set index 0} {$index < $count} {incr index} {
     set name column_${port}_$index
     set inst [odb::dbInst_create $block $chain_master $name]
@@ -271,6 +273,8 @@ foreach port {stall rst_n} {
     $inst setLocation $x [expr {$pin_y - [$chain_master getHeight] / 2}]
     $inst setPlacementStatus PLACED
     lappend chain $inst
+    lappend chain_xs $x
+    lappend chain_nets $wire
     if {$index > 0} {
       $from setDoNotTouch 1
     }
@@ -281,6 +285,62 @@ foreach port {stall rst_n} {
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $from
+  }
+
+  # the tiles' pins on the chain
+  # The tiles' pins of a port in COLUMN_CHAIN_TILE_PORTS leave the pin's
+  # tree too. On the ninth run stall reached the four western tiles through
+  # the tree that the resizer built from the east pin, and missed by up to
+  # 15.3 ps at global route (runs/top_route_ninth.rst), while the chain
+  # passes over their pins. Each tile column's pair of pins gets a
+  # COLUMN_TILE_CELL on the chain wire that runs over it (or, west of the
+  # chain's last cell, on the wire into that cell), on the spine's middle
+  # line below the pins.
+  set tile_buffers 0
+  if {$port in $::env(COLUMN_CHAIN_TILE_PORTS)} {
+    set tile_master [[ord::get_db] findMaster $::env(COLUMN_TILE_CELL)]
+    if {$tile_master eq "NULL"} {
+      utl::error FLW 1039 "No cell $::env(COLUMN_TILE_CELL)."
+    }
+    set pairs {}
+    foreach iterm [leaves $root] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lassign [$iterm getAvgXY] ok x y
+        dict lappend pairs $x $iterm
+      }
+    }
+    if {[llength [concat {*}[dict values $pairs]]] != 16} {
+      utl::error FLW 1040 "$port reaches [llength [concat {*}[dict values $pairs]]] tile pins through its tree,\
+        expected 16."
+    }
+    dict for {x iterms} $pairs {
+      set feed ""
+      for {set index 0} {$index < $count - 1} {incr index} {
+        if {$x >= [lindex $chain_xs [expr {$index + 1}]] || $index == $count - 2} {
+          set feed [lindex $chain_nets $index]
+          break
+        }
+      }
+      if {$x >= [lindex $chain_xs 0]} {
+        set feed $root
+      }
+      set name column_${port}_tiles_$tile_buffers
+      set inst [odb::dbInst_create $block $tile_master $name]
+      set wire [odb::dbNet_create $block ${name}_net]
+      # the chain's wires are dont_touch once built
+      set held [$feed isDoNotTouch]
+      $feed setDoNotTouch 0
+      [$inst findITerm A] connect $feed
+      $feed setDoNotTouch $held
+      [$inst findITerm Y] connect $wire
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $wire
+      }
+      $inst setLocation [expr {max($x, $west_limit)}] [expr {$pin_y - [$tile_master getHeight] / 2}]
+      $inst setPlacementStatus PLACED
+      incr tile_buffers
+    }
   }
 
   # fan-out over the column. The complement's loads get an inverter in each
@@ -339,7 +399,8 @@ foreach port {stall rst_n} {
   $from setDoNotTouch 1
   set removed [remove_idle_buffers]
   utl::info FLW 1023 "$port: $count chain cells to [llength $loads] loads west of $::env(COLUMN_CHAIN_WEST) um and\
-    [llength $inverted] inverters with a twin in each band, $bands band cells, $removed idle buffers removed."
+    [llength $inverted] inverters with a twin in each band, $bands band cells, $tile_buffers tile pair buffers,\
+    $removed idle buffers removed."
 }
 # band copies of the column's shared enable gates
 # Synthesis gives the store register one shared gate for its enable

@@ -23,7 +23,7 @@ export TILE_GDS ?= $(abspath $(flow_dir)/../build/views/vpu_tile/vpu_tile.gds)
 export ADDITIONAL_GDS = $(TILE_GDS)
 
 # floorplan
-# West to east: pin margin, port column (6.102 um), a 4.32 um channel,
+# West to east: pin margin, port column (7.182 um), a 3.24 um channel,
 # eight tiles (46.224 um) with 2.16 um channels, except that a 5.4 um
 # repeater bay stands between tile columns 3 and 4, then the tiles' 1.08 um
 # halo. South to north: lower row (82.62 um), spine (21.6 um), upper row.
@@ -64,7 +64,8 @@ export MANTISSA_FAR_X = 250
 # Placement's repair leaves buffers on long wires over the tiles, and the
 # stock displacement could not take one of them out to a channel (DPL-0036
 # on the bay's trial), so detailed placement may move a cell across a tile.
-export DETAIL_PLACEMENT_ARGS = -max_displacement {500 400}
+export TOP_MAX_DISPLACEMENT = 500 400
+export DETAIL_PLACEMENT_ARGS = -max_displacement {$(TOP_MAX_DISPLACEMENT)}
 export POST_GLOBAL_PLACE_TCL = $(block_dir)/place_post.tcl
 # stall and rst_n chains to the port column (column_chains.tcl), at most
 # 80 um a segment, which with BUFx12f on M6 is about 35 ps at SS
@@ -74,6 +75,10 @@ export COLUMN_CHAIN_WEST = 30
 export COLUMN_CHAIN_CELLS = 12
 export COLUMN_TREE_CELL = BUFx16f_ASAP7_75t_SL
 export COLUMN_INVERTER_CELL = INVx8_ASAP7_75t_SL
+# stall's tile pins hang on its chain, one buffer for each tile column's
+# pair (column_chains.tcl)
+export COLUMN_CHAIN_TILE_PORTS = stall
+export COLUMN_TILE_CELL = BUFx6f_ASAP7_75t_SL
 # 16 bands of about 12 um: each band's copy of the store enable gate drives
 # about 33 bits; with 8 bands the resizer strung three buffers behind it
 export COLUMN_TREE_BANDS = 16

@@ -14,6 +14,21 @@ set block [ord::get_db_block]
 set script_dir [file dirname [file normalize [info script]]]
 source [file join $script_dir tile_clock.tcl]
 
+# The port column's clock nets without the tree builder's non-default rule
+# The tree builder gives its root nets double width and spacing. In the
+# column, among its registers' pins and beside the supply straps, the root
+# net of the column's head was one of the two markers that the ninth run's
+# detailed router could not resolve (a short to VDD on M7), so the column's
+# clock nets take the default rule.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [string match *clk_column_net* [$net getName]]} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+utl::info FLW 1038 "$cleared clock nets of the port column on the default rule."
+
 set insertion [tile_clock_insertion [lindex $::env(ADDITIONAL_SLOW_LIBS) 0]]
 set delay_cell $::env(CLOCK_DELAY_CELL)
 set_propagated_clock [all_clocks]
@@ -300,7 +315,26 @@ if {$port_count < 1000} {
   utl::error FLW 1032 "Only $port_count registers found on port paths."
 }
 
+# The hold repair may use the kit's delay cells (HOLD_DELAY_CELLS), which
+# the platform's dont-use list bars with every *xp* cell. The ninth run's
+# repair took 2,496 BUFx2 here, piled against the column's fence, where the
+# detailed router's last markers stood (runs/top_route_ninth.rst); a delay
+# cell gives about twice a BUFx2's delay per area at FF. The list is barred
+# again before any other repair.
 set_dont_use $::env(DONT_USE_CELLS)
+set hold_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+if {[llength $hold_cells] < [llength $::env(HOLD_DELAY_CELLS)]} {
+  utl::error FLW 1041 "Not every cell of $::env(HOLD_DELAY_CELLS) is in the libraries."
+}
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40
+set_dont_use $::env(DONT_USE_CELLS)
+set hold_count {}
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    dict incr hold_count [[$inst getMaster] getName]
+  }
+}
+utl::info FLW 1042 "Hold buffers by cell: $hold_count"
 
 source [file join $script_dir .. cts_post.tcl]

@@ -62,5 +62,21 @@ if {[info commands repair_timing_both] eq ""} {
   }
 }
 
+# legalization after the stage's repair
+# The stage legalizes its repair buffers with the placer's default reach
+# (500 sites, 100 rows). A trial's repair put a buffer over a tile, and
+# legalization could not take it out to a channel (DPL-0036 on wire14305,
+# runs/top_route_ninth.rst); detailed placement at the top reaches as far
+# as in the placement stage (TOP_MAX_DISPLACEMENT, config.mk).
+if {[info commands detailed_placement_reach] eq ""} {
+  rename detailed_placement detailed_placement_reach
+  proc detailed_placement {args} {
+    if {"-max_displacement" in $args} {
+      return [detailed_placement_reach {*}$args]
+    }
+    detailed_placement_reach -max_displacement $::env(TOP_MAX_DISPLACEMENT) {*}$args
+  }
+}
+
 # route trial
 source [file join [file dirname [info script]] .. route_trial.tcl]
