@@ -477,7 +477,11 @@ each. The enable that synthesis shares over the 520 store bits (``rst_n``
 and not ``stall``) gets a copy of its gate in each band, and ``stall``'s
 complement an inverter in each band, so that no path crosses a second tree;
 the column's D gates start on SLVT. On the ninth run's global route the
-column's stall and reset paths were met (``runs/top_route_ninth.rst``).
+column's stall and reset paths were met (``runs/top_route_ninth.rst``),
+and ``stall`` missed by 15 ps into the four western tiles on the rest of
+its tree. The tiles' 16 ``stall`` pins therefore hang on the chain too, one
+``BUFx6f`` for each tile column's pair, on the chain wire that passes over
+their pins.
 
 .. list-table:: Port column enables
    :header-rows: 1
@@ -620,7 +624,9 @@ by ``flow/vpu_top/clock_trunk.tcl`` before the tree builder runs. Each tap
 drives one buffer for the clock pins of the pair's two tiles, which face
 each other there, and one head buffer for the spine's gates near it, and
 the tree builder builds only below the heads. The west column hangs off the
-westmost tap. After the tree, delay buffers go in front of each tile driver
+westmost tap by a head of its own, so that delay put in front of a spine
+head never delays the column, and its clock nets take the default routing
+rule in place of the tree builder's double width and spacing. After the tree, delay buffers go in front of each tile driver
 and head until all arrive within half a buffer delay of the latest, counting
 each tile's insertion delay from its timing view, so that registers on both
 sides of a tile port see nearly the same clock. The port column's clock
@@ -631,9 +637,13 @@ column side is later than every other side, the target rises to it. Then
 every top register on a port path more than 30 ps before the mean gets
 delay buffers at its own clock pin (``PORT_CLOCK_WINDOW``), since the port
 skew limit holds them within 58.8 ps of it. The balance reads placement
-parasitics with the clock wires at M5's resistance; on the ninth run's
-global route, with the clock on M6 and M7, the column came 56 ps before the
-input delays' reference register (``runs/top_route_ninth.rst``).
+parasitics with the clock wires at M6's resistance, the layer the top's
+clock routes on: at M5's resistance, the ninth run's column came 56 ps
+before the input delays' reference register on global route's wires
+(``runs/top_route_ninth.rst``). Hold on the column's inputs is repaired
+right after the balance, with the kit's RVT delay cells allowed
+(``HOLD_DELAY_CELLS``): the ninth run's 2,496 ``BUFx2`` became 769
+``HB4xp67`` on the tenth (``runs/top_route_tenth.rst``).
 
 .. list-table:: Clock arrival across both levels (routed top after its ECO on the tile's final views, ``make clock-report-top FLOW_VARIANT=eco``, ``runs/top_route_sixth.rst``)
    :header-rows: 1

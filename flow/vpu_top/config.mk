@@ -23,7 +23,7 @@ export TILE_GDS ?= $(abspath $(flow_dir)/../build/views/vpu_tile/vpu_tile.gds)
 export ADDITIONAL_GDS = $(TILE_GDS)
 
 # floorplan
-# West to east: pin margin, port column (7.182 um), a 3.24 um channel,
+# West to east: pin margin, port column (6.102 um), a 4.32 um channel,
 # eight tiles (46.224 um) with 2.16 um channels, except that a 5.4 um
 # repeater bay stands between tile columns 3 and 4, then the tiles' 1.08 um
 # halo. South to north: lower row (82.62 um), spine (21.6 um), upper row.

@@ -16,14 +16,13 @@ set tile_height [ord::dbu_to_microns [$tile getHeight]]
 # The channel east of the column is wider than those between tiles, since
 # repair buffers on the column's nets join no fence and sit there. The
 # column holds the 1,041 port registers, their port buffers and the gates
-# in front of their D inputs (column_chains.tcl). With their SLVT D gates
-# and the band cells beside them, the column's rows were 80% full at 6.102
-# um and the detailed router's last markers stood at its east edge
-# (runs/top_route_ninth.rst). It takes 1.08 um of the channel, which keeps
-# 2.16 um of rows outside the tiles' halo for hold and repair buffers, and
-# the tiles stay where they were.
-set column_width 7.182
-set column_channel 3.24
+# in front of their D inputs (column_chains.tcl), about 760 um2 of cells,
+# which fill 6.102 um of full-height rows to about two thirds. Two runs
+# with the column 7.182 um wide and the channel 3.24 um, or with the tiles
+# moved 1.08 um east, ended global route with over 51,000 overflow on M6
+# and M7 where this outline had none (runs/top_route_tenth.rst).
+set column_width 6.102
+set column_channel 4.32
 set channel 2.16
 set column_east [expr {$core_west + $column_width}]
 
