@@ -46,9 +46,9 @@ derivation is in ``runs/sizing.rst`` (section Outline in use). The top's
 die is the sum of what stands across it and up it
 (``flow/vpu_top/config.mk``):
 
-- width: 0.432 margin, 5.022 port column, 4.32 channel, 8 x 46.224 tiles,
+- width: 0.432 margin, 6.102 port column, 4.32 channel, 8 x 46.224 tiles,
   6 x 2.16 channels, 5.4 repeater bay, 1.08 halo and 0.432 margin, which is
-  399.438 um;
+  400.518 um;
 - height: 0.54 margin, 82.62 lower row, 21.6 spine, 82.62 upper row and
   0.54 margin, which is 187.92 um.
 

@@ -73,12 +73,50 @@ the flow, resized 819 cells for 16% less leakage at TT, against 68% here.
 
 The top's leakage-recovery ECO (``make leakage-top``) runs the same script
 on the top's closed database, with the tiles' views after their own ECO
-at each corner. It has not run yet: no top database has closed (the ninth
-run stopped in the detailed router, ``runs/top_route_ninth.rst``), so there
-are no top figures here, neither on its own nor with its sixteen tiles.
-Where the closed database's functional setup is already negative, the
-script lets the ECO end no worse than it started, and the top's own sign-off
-configuration judges the result.
+at each corner. The top has not closed: its closed database misses setup
+at SS by 59.6 ps (``runs/top_route_tenth.rst``). Where the closed
+database's functional setup is already negative, the script lets the ECO
+end no worse than it started, and the top's own sign-off configuration
+judges the result; on the tenth run that floor let 218 more endpoints miss,
+none by more than the start, and one output path that met miss by 9.7 ps.
+
+.. list-table:: Slot top, its own cells, ``make leakage-top`` on the tenth run (commit ``a3f74b9`` with the ECO fix of its record)
+   :header-rows: 1
+
+   * - Figure
+     - Closed top
+     - After the ECO
+   * - leakage at TT
+     - 65.77 uW
+     - 33.43 uW
+   * - leakage at SS
+     - 468.06 uW
+     - 268.43 uW
+   * - SLVT, by count and by area
+     - 3,543 (23.8%), 402.9 um2 (17.7%)
+     - 1,058 (7.1%), 138.4 um2 (6.1%)
+   * - LVT
+     - 6,168 (41.5%), 1,217.9 um2 (53.4%)
+     - 6,156 (41.4%), 1,212.8 um2 (53.2%)
+   * - RVT
+     - 5,169 (34.7%), 659.9 um2 (28.9%)
+     - 7,666 (51.5%), 929.5 um2 (40.8%)
+   * - worst setup at SS, TT, FF (functional)
+     - -59.57, +53.42, +108.79 ps
+     - -59.54, +53.74, +109.27 ps
+   * - worst hold at SS, TT, FF
+     - +30.26, +17.87, +9.42 ps
+     - +30.23, +17.87, +9.42 ps
+
+3,462 cells were swapped (1,520 of them from SLVT to RVT) and 4,652 swaps
+taken back; 1,918 cells on clock nets were held. The Vt mix holds the
+specification's shares at the top (SLVT at most 25%, RVT at least 35%) by
+the project's own check on the ECO database (``make vt-shares``), but the
+closed top's RVT share, 34.7%, was below it.
+
+With its sixteen tiles, each counted once at its own figure, the slot
+leaks 616.8 uW at TT before both ECOs (16 x 34.44 + 65.77) and 209.9 uW
+after (16 x 11.03 + 33.43); at SS 4.44 mW before and 1.95 mW after.
 
 Sixteen tiles at 11.03 uW each are 176.5 uW at TT and, at 105.39 uW, 1.69 mW
 at SS, before the top's own cells.

@@ -112,6 +112,27 @@ proc report_state {label corners block} {
   }
 }
 
+# The closed database's slew and capacitance violations: the ECO may leave
+# no more than it found, as with slack below. The functional mode counts
+# them and the shift mode, on the functional mode's result, reads its count.
+set electrical_file $::env(RESULTS_DIR)/6_leakage_electrical.txt
+if {$mode eq "func"} {
+  set start_electrical [electrical]
+  set out [open $electrical_file w]
+  puts $out $start_electrical
+  close $out
+} else {
+  if {![file exists $electrical_file]} {
+    utl::error FLW 1112 "No $electrical_file: the functional mode runs first."
+  }
+  set in [open $electrical_file]
+  set start_electrical [string trim [read $in]]
+  close $in
+  if {![string is integer -strict $start_electrical]} {
+    utl::error FLW 1113 "$electrical_file holds no count."
+  }
+}
+
 if {$mode eq "func"} {
   report_state "Closed $::env(DESIGN_NAME)" $corners $block
 
@@ -315,8 +336,8 @@ dict for {corner slack} [worst_slacks $corners] {
     }
   }
 }
-if {[electrical] > 0} {
-  lappend failed "[electrical] slew and capacitance violations"
+if {[electrical] > $start_electrical} {
+  lappend failed "[electrical] slew and capacitance violations, $start_electrical in the closed database"
 }
 if {$failed ne ""} {
   utl::error FLW 1110 "The $mode mode fails: [join $failed {, }]."

@@ -300,6 +300,16 @@ area the standard-cell area in um2 without taps and fill.
      - 2
      - 2,324
      - ``top_route_ninth.rst``
+   * - top, tenth: the column on its own clock head, delay cells for hold, stall's tile pins on the chain
+     - top
+     - sign-off of the closed top and of its leakage-recovery ECO (FAIL: setup, slew)
+     - -0.060
+     - -23.7
+     - 0.009
+     - 0
+     - 0
+     - 2,281
+     - ``top_route_tenth.rst``
    * - tile, rebuilt from an empty ``build/``, closed and leakage-recovery ECO
      - tile
      - ECO; views; whole sign-off of both (PASS)

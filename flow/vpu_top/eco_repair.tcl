@@ -52,4 +52,44 @@ if {[info commands set_routing_layers_default] eq ""} {
     }
   }
 }
+# The port column's cells keep their width and place. On the tenth run the
+# ECO sized 81 of the column's D gates up (AO21x1 to AO21x2, AND2x2 to
+# AND2x4), and legalization in the full fence moved them up to 16 um from
+# their registers: 64 fF on one D input, 1.3 ns of slew, and setup at SS
+# from -30 ps before the ECO to -430 ps after it (runs/top_route_tenth.rst).
+# Held dont_touch, the column stopped the repair instead (RSZ-3006, a buffer
+# before a dont_touch load). So each column cell whose width the repair
+# changed gets its own master back before detailed placement; threshold
+# swaps, which keep the width, stay.
+if {[info commands repair_design_column] eq ""} {
+  global column_masters
+  set column_masters {}
+  rename repair_design repair_design_column
+  proc repair_design {args} {
+    if {$::column_masters eq ""} {
+      set group [[ord::get_db_block] findGroup port_column]
+      if {$group eq "NULL"} {
+        utl::error FLW 1044 "No port_column group."
+      }
+      foreach inst [$group getInsts] {
+        dict set ::column_masters [$inst getName] [$inst getMaster]
+      }
+    }
+    repair_design_column {*}$args
+  }
+  rename detailed_placement detailed_placement_column
+  proc detailed_placement {args} {
+    set block [ord::get_db_block]
+    set restored 0
+    dict for {name master} $::column_masters {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && [[$inst getMaster] getWidth] != [$master getWidth]} {
+        $inst swapMaster $master
+        incr restored
+      }
+    }
+    utl::info FLW 1045 "$restored cells of the port column back on their own width before legalization."
+    detailed_placement_column {*}$args
+  }
+}
 source [file join $script_dir .. eco_repair.tcl]

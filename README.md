@@ -20,20 +20,16 @@ from an empty `build/` that gave the same figures as the rows of
 [runs/signoff.csv](runs/signoff.csv)
 ([runs/top_route_ninth.rst](runs/top_route_ninth.rst),
 [doc/leakage.rst](doc/leakage.rst)). The tile's views, which the top reads,
-come from the ECO database. The top is **not signed off**. Its sixth run
-(commit `5d6f00e`, [runs/top_route_sixth.rst](runs/top_route_sixth.rst))
-passed DRC, LVS, IR, clocks and hold and missed setup by 54.4 ps at SS on
-`rst_n` and `stall` into the port column, and slew on 350 far ends of
-mantissa wires. The eighth run (commit `39df157`,
-[runs/top_route_eighth.rst](runs/top_route_eighth.rst)) added a repeater bay
-and a mesh of twice the density (IR drop 1.28% of VDD) but missed setup by
-454 ps on the column's D-input enables. The ninth run (commit `070b003`)
-clocks the column as its own sides of the trunk balance and gives each band
-of the column its own copies of the enable gates: at global route the
-column's stall and reset paths are met (+6.5 ps, from -64.9 ps on 1,091
-endpoints), and what is left is `stall` into four western tiles (-15.3 ps).
-Its detailed route did not converge (two markers at the column's east edge
-after 40 iterations) and was stopped, so it has no sign-off result.
+come from the ECO database. The top is **not signed off**. Its tenth run (commit `a3f74b9` with the
+ECO fix of the commit that records it,
+[runs/top_route_tenth.rst](runs/top_route_tenth.rst)) routed with 0
+markers and passes DRC, LVS, IR, clocks, port skew and hold, and misses
+setup at SS by 59.6 ps on `stall` into the port column's D inputs (met at
+TT and FF) and slew on 84 pins (worst 0.387 ns, column gates at the end of
+store mantissa wires from the repeater bay). The eighth run had missed
+setup by 454 ps; the ninth run's detailed route had not converged. The
+top's leakage-recovery ECO ran on it (leakage at TT 65.8 to 33.4 uW, SLVT
+23.8% to 7.1%, RVT 34.7% to 51.5%) and signs off with the same two misses.
 
 ![The routed top's M6 and M7: the mantissa wires leave the port column on the west edge over the tile rows and drop to their tile pairs](runs/vpu_top_route.png)
 
@@ -46,18 +42,18 @@ after 40 iterations) and was stopped, so it has no sign-off result.
 | Mutants caught | 26 of 30, 14 of 20 in control | tile 30 of 30 and 18 of 20, top 28 of 30 and 20 of 20 | `signoff --only mutants` ([doc/verification.rst](doc/verification.rst)) |
 | Coverage | 90% of lines and branches | 100%, 100% | tile ECO's `signoff` |
 | Clock, tile | 1.176 ns at SS, 35 ps uncertainty, 5% OCV | setup +8.5 ps at SS, hold +3.6 ps at FF; after the leakage-recovery ECO +5.9 and +3.6 ps | [runs/tile_eco_second.rst](runs/tile_eco_second.rst), [runs/top_route_ninth.rst](runs/top_route_ninth.rst) |
-| Clock, top | the same | setup -54.4 ps at SS, +37.1 at TT, +86.6 at FF; hold +9.8 ps at FF; port skew within its limit; flat across both levels: setup -124 ps at SS, hold +3 ps | [runs/top_route_sixth.rst](runs/top_route_sixth.rst) |
+| Clock, top | the same | setup -59.6 ps at SS, met at TT and FF; hold +9.4 ps at FF; port skew within its limit; flat across both levels after both ECOs: setup -115 ps at SS, hold +4 ps at FF | [runs/top_route_tenth.rst](runs/top_route_tenth.rst) |
 | Tile size | about 22,000 cells (plan's estimate) | 16,978 synthesized, 16,685 after the ECO, at 24 register-file entries | `flow/vt_report.py` on the signed-off tile |
 | Spine size | about 14,000 cells (plan's estimate) | 6,334 synthesized, 9,694 placed, port column included | [runs/sizing.rst](runs/sizing.rst) |
 | Tile utilization | 62% | 62.75% of the final placement | `make utilization`, tile ECO |
 | Channels | at most 10 um | 2.16 um between tiles, 4.32 um east of the port column | `make check-floorplan-placed` |
 | Layers | tile M1 to M5, top M1 to M7, M8 and M9 for supplies | both levels routed within their layers | both levels' `signoff` |
-| Routing | no router marker, DRC or LVS error | tile 0 markers, DRC and LVS clean; top 0 markers, DRC and LVS clean | [runs/tile_eco_second.rst](runs/tile_eco_second.rst), [runs/top_route_sixth.rst](runs/top_route_sixth.rst) |
-| Global route | no overflow | tile 0; top 0 on the sixth, eighth and ninth runs (144 on the second, 131,173 on the fifth, before the router kept M6 whole over the tiles) | [runs/top_route_sixth.rst](runs/top_route_sixth.rst), [runs/top_route_fifth.rst](runs/top_route_fifth.rst) |
+| Routing | no router marker, DRC or LVS error | tile 0 markers, DRC and LVS clean; top 0 markers (13 iterations), DRC and LVS clean | [runs/tile_eco_second.rst](runs/tile_eco_second.rst), [runs/top_route_tenth.rst](runs/top_route_tenth.rst) |
+| Global route | no overflow | tile 0; top 0 on the sixth, eighth, ninth and tenth runs (144 on the second, 131,173 on the fifth, before the router kept M6 whole over the tiles; 53,412 with a column 1.08 um wider) | [runs/top_route_tenth.rst](runs/top_route_tenth.rst), [runs/top_route_fifth.rst](runs/top_route_fifth.rst) |
 | Scan | full scan, chains by location | tile 4 chains of 404 to 406 flip-flops; top 32 chains of up to 863 through both levels, each through its two tile chains; the shift simulation passes on both final netlists | `checks/scan_shift` |
-| Vt mix after the recovery ECO | SLVT at most 25%, RVT at least 35% | tile 1.3% SLVT and 85.7% RVT of cells (14.5% and 66.9% before the ECO); top: no ECO yet | `flow/vt_report.py` in `make leakage-tile`, [doc/leakage.rst](doc/leakage.rst) |
+| Vt mix after the recovery ECO | SLVT at most 25%, RVT at least 35% | tile 1.3% SLVT and 85.7% RVT of cells (14.5% and 66.9% before the ECO); top's own cells 7.1% and 51.5% (23.8% and 34.7% before) | `flow/vt_report.py` in `make leakage-tile` and `make leakage-top`, [doc/leakage.rst](doc/leakage.rst) |
 | IR drop | 1% in the tile, 2% at the top | tile 0.14%; top VDD 1.28% and VSS 1.19%, bumps on a 43.2 um pitch | both levels' `signoff`, [runs/top_route_eighth.rst](runs/top_route_eighth.rst) |
-| Power | reported at the signed-off period | tile 5.85 mW on the workload at TT, 5.67 mW after the leakage-recovery ECO; top 105.8 mW, each tile counted at its own 5.85 mW | the tile's signed-off runs, the top's sixth run |
+| Power | reported at the signed-off period | tile 5.85 mW on the workload at TT, 5.67 mW after the leakage-recovery ECO; top 107.7 mW, each tile counted at its own run's figure (tenth run); leakage of the slot at TT 616.8 uW before both ECOs, 209.9 uW after | the tile's signed-off runs, the top's tenth run, [doc/leakage.rst](doc/leakage.rst) |
 
 Every figure above comes from the runs recorded in `runs/` (table in
 [runs/index.rst](runs/index.rst)), on the RTL of commit `b20552a` (the
@@ -67,8 +63,8 @@ tile's closed figures come from its whole `signoff` run inside
 `4d8f393` and the ECO of commit `cd362d7`), its ECO figures from the
 `make signoff` of commit `070b003`, in which both tile runs passed again on
 a tile rebuilt from an empty `build/`; the top's from its sixth run at
-commit `5d6f00e`, its eighth at `39df157` and its ninth at `070b003`, as
-each row names.
+commit `5d6f00e`, its eighth at `39df157`, its ninth at `070b003` and its
+tenth at `a3f74b9` with the ECO fix of its record, as each row names.
 
 ## Status
 
@@ -106,23 +102,21 @@ Closed:
   figures in `runs/signoff.csv`; the tile's views are written from it.
 
 Open, with every known miss and its figure in `signoff/pending`:
-- the top's setup at SS: the eighth run missed by 454 ps on the port
-  column's D-input enables; the ninth run meets them at global route
-  (+6.5 ps) and misses by 15.3 ps on `stall` into four western tiles
-  ([runs/top_route_ninth.rst](runs/top_route_ninth.rst)); the flat timing
-  misses on the same class of paths;
-- the top's detailed route: the ninth run's did not converge (two markers
-  at the port column's east edge, where the column's band cells and its
-  load drivers stand beside about 2,500 hold buffers) and was stopped;
-- the top's slew and port skew, last measured on the eighth run (117 pins,
-  and two port registers 70.8 ps from the mean against 58.8 ps), which the
-  ninth run's changes address and no sign-off has measured yet;
-- the top's leakage-recovery ECO (`make leakage-top`, configuration
-  `signoff/vpu_top_eco.toml`), its views and the release, which wait for a
-  closed top;
-- a `make signoff` from a clean checkout that reaches the summary: the
-  ninth run started from an empty `build/` but was stopped in the top's
-  detailed route.
+- the top's setup at SS: -59.6 ps on the tenth run on `stall` into the port
+  column's D inputs (the chain's last wire over the column's height and the
+  band fan-out); a trial of a four-group, 32-band enable tree gave -6.5 ps
+  at global route where this run gave -24.5 ps, and is not yet in the flow
+  ([runs/top_route_tenth.rst](runs/top_route_tenth.rst)); the flat timing
+  misses by 115 ps on the same paths;
+- the top's slew: 84 pins, the column's gates at the end of the store
+  mantissa wires from the repeater bay (worst 0.387 ns);
+- the top's leakage-recovery ECO signs off with the same two misses, and
+  its floor let one output path (`scan_out[0]`, -9.7 ps) and 218 more
+  endpoints miss;
+- the release, which waits for a closed top;
+- a `make signoff` from a clean checkout that reaches the summary with
+  both levels passing: the tenth run reached its sign-off runs from the
+  tile's cache, with the top's ECO run again after its fix.
 
 ## Using the repository
 
