@@ -29,7 +29,9 @@ TT and FF) and slew on 84 pins (worst 0.387 ns, column gates at the end of
 store mantissa wires from the repeater bay). The eighth run had missed
 setup by 454 ps; the ninth run's detailed route had not converged. The
 top's leakage-recovery ECO ran on it (leakage at TT 65.8 to 33.4 uW, SLVT
-23.8% to 7.1%, RVT 34.7% to 51.5%) and signs off with the same two misses.
+23.8% to 7.1%, RVT 34.7% to 51.5%), and its own sign-off configuration
+(`signoff/vpu_top_eco.toml`) shows the same two misses. Both tile
+configurations passed again inside this run's `make signoff`.
 
 ![The routed top's M6 and M7: the mantissa wires leave the port column on the west edge over the tile rows and drop to their tile pairs](runs/vpu_top_route.png)
 
