@@ -180,7 +180,12 @@ buffer. The trial's global route had 0 overflow, and the stage's repair
 ended at -9.0 ps (this run: -19.7 ps). On the same probe of global route's parasitics that gave this
 run -24.5 ps, the trial gave -6.5 ps (``stall`` into ``st_data[230]``): the
 group buffer 58 ps, one repair buffer, the band buffer 23 ps and the band
-inverter 21 ps. Its detailed route was stopped at 34 markers in the ninth
-iteration to free the cores for this run's sign-off, so it has no routed
-figure. It is the next step for this class, with the store mantissa
-wires' slew at the column.
+inverter 21 ps. Its detailed route, run again after this run's sign-off on
+CPUs 8-14, stood at 34 markers from the 13th iteration (10,567 after the
+first) and was stopped there; every marker of its fifth iteration's
+report lies at x < 10 um, y = 50 to 130 um, in and beside the port column,
+on M2 to M5, where its 32 band buffers, 32 band inverters, 32 copies of the
+store enable gate and eight group buffers stand. The shorter enable tree
+gains about 18 ps but brings the column's crowding back; the cells it adds
+need room that the column and its channel do not have, so it is not in
+the flow.

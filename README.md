@@ -107,7 +107,8 @@ Open, with every known miss and its figure in `signoff/pending`:
 - the top's setup at SS: -59.6 ps on the tenth run on `stall` into the port
   column's D inputs (the chain's last wire over the column's height and the
   band fan-out); a trial of a four-group, 32-band enable tree gave -6.5 ps
-  at global route where this run gave -24.5 ps, and is not yet in the flow
+  at global route where this run gave -24.5 ps, but its detailed route
+  stuck at 34 markers in and beside the column, so it is not in the flow
   ([runs/top_route_tenth.rst](runs/top_route_tenth.rst)); the flat timing
   misses by 115 ps on the same paths;
 - the top's slew: 84 pins, the column's gates at the end of the store
