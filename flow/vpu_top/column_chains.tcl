@@ -178,12 +178,25 @@ utl::info FLW 1026 "Fenced $fenced_gates gates beside the column registers they 
 # column_tree NET NAME: the resizer strings a net's buffers one after
 # another, which took 590 ps over the column's 1,000 loads at placement.
 # Here each band of COLUMN_TREE_BANDS along the column's height gets its
-# own COLUMN_TREE_CELL, just east of the column, driven from NET. Returns
-# the number of bands.
+# own COLUMN_TREE_CELL, just east of the column, and each group of
+# COLUMN_TREE_GROUPS a COLUMN_GROUP_CELL in its middle that drives its
+# bands' cells, fed from NET. Returns the number of bands.
+#
+# On the eleventh run's sign-off the worst path went from the chain's last
+# cell over one wire along the column's height to 16 band cells (93 ps to
+# the far one's output), then its inverter, and three buffers that the
+# resizer had strung behind it (87 ps), to the register's AND-OR gate
+# (runs/top_route_eleventh.rst). With a group level, the wire along the
+# column carries four loads, and a band's inverter for the complement
+# hangs on the group's net beside the band's buffer, at the same depth.
+# The band and group nets are dont_touch, so that the resizer can size
+# their drivers but string no buffers behind them.
 set column_east [$column_box xMax]
-global band_nets band_net_of
+global band_nets band_net_of group_net_of tree_nets
 set band_nets {}
 set band_net_of {}
+set group_net_of {}
+set tree_nets {}
 
 # the band of COLUMN_TREE_BANDS along the column's height that ITERM is in
 proc band_of {iterm} {
@@ -192,6 +205,32 @@ proc band_of {iterm} {
   set band_height [expr {([$::column_box yMax] - $south) / $::env(COLUMN_TREE_BANDS)}]
   return [expr {max(0, min(int(($y - $south) / $band_height), $::env(COLUMN_TREE_BANDS) - 1))}]
 }
+# group_net NAME BAND NET: the net of the group cell of NAME's tree that
+# serves BAND, made on first use and fed from NET
+proc group_net {name band net} {
+  set group [expr {$band * $::env(COLUMN_TREE_GROUPS) / $::env(COLUMN_TREE_BANDS)}]
+  if {[dict exists $::group_net_of $name $group]} {
+    return [dict get $::group_net_of $name $group]
+  }
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(COLUMN_GROUP_CELL)]
+  if {$master eq "NULL"} {
+    utl::error FLW 1048 "No cell $::env(COLUMN_GROUP_CELL)."
+  }
+  set inst [odb::dbInst_create $block $master ${name}_group_$group]
+  set wire [odb::dbNet_create $block ${name}_group_${group}_net]
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $wire
+  set south [$::column_box yMin]
+  set group_height [expr {double([$::column_box yMax] - $south) / $::env(COLUMN_TREE_GROUPS)}]
+  $inst setLocation [expr {$::column_east + 2 * [$block getDbUnitsPerMicron]}] \
+    [expr {round($south + ($group + 0.5) * $group_height)}]
+  $inst setPlacementStatus PLACED
+  dict set ::group_net_of $name $group $wire
+  lappend ::tree_nets $wire
+  return $wire
+}
+
 proc column_tree {net name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(COLUMN_TREE_CELL)]
@@ -208,7 +247,7 @@ proc column_tree {net name} {
     set wire [odb::dbNet_create $block ${name}_${band}_net]
     dict set ::band_nets $wire [list $name $band]
     dict set ::band_net_of $name $band $wire
-    [$inst findITerm A] connect $net
+    [$inst findITerm A] connect [group_net $name $band $net]
     [$inst findITerm Y] connect $wire
     foreach iterm [dict get $loads $band] {
       $iterm disconnect
@@ -344,9 +383,9 @@ foreach port {stall rst_n} {
   }
 
   # fan-out over the column. The complement's loads get an inverter in each
-  # band, fed from that band's buffer: one twin of the inverter for the
+  # band, fed from that band's group cell: one twin of the inverter for the
   # whole column, with its own band buffers, cost three stages on the store
-  # path at placement (53, 28 and 49 ps) where this costs one.
+  # path at placement (53, 28 and 49 ps) where this costs none.
   set bands [column_tree $from ${port}_column]
   set inverter_master [[ord::get_db] findMaster $::env(COLUMN_INVERTER_CELL)]
   if {$inverter_master eq "NULL"} {
@@ -361,10 +400,7 @@ foreach port {stall rst_n} {
       dict lappend by_band [band_of $iterm] $iterm
     }
     dict for {band iterms} $by_band {
-      set input $from
-      if {[dict exists $band_net_of ${port}_column $band]} {
-        set input [dict get $band_net_of ${port}_column $band]
-      }
+      set input [group_net ${port}_column $band $from]
       set twin [odb::dbInst_create $block $inverter_master ${source}_$band]
       set output [odb::dbNet_create $block ${source}_${band}_net]
       [$twin findITerm A] connect $input
@@ -407,8 +443,10 @@ foreach port {stall rst_n} {
 # (rst_n and not stall), fed from the band nets and driving all 520 bits.
 # Its own tree over the column cost another three levels on the eighth run
 # (runs/top_route_eighth.rst). Each gate whose inputs are all band nets
-# and whose loads lie in more than one band gets a copy in each band, fed
-# from that band's nets and driving that band's loads.
+# and whose loads lie in more than one band gets copies in each band, fed
+# from that band's nets and driving at most COLUMN_SHARED_LOADS of that
+# band's loads each. With one copy a band, a NAND2x2 drove 53 loads, and
+# the resizer put two slew buffers behind it (81 ps at placement).
 set shared {}
 dict for {net source} $band_nets {
   foreach iterm [$net getITerms] {
@@ -447,32 +485,48 @@ foreach inst $shared {
   if {[dict size $by_band] < 2} {
     continue
   }
+  # on SLVT, as the D gates that they feed
   set master [$inst getMaster]
-  dict for {band loads} $by_band {
-    set name [$inst getName]_band_$band
-    set copy [odb::dbInst_create $block $master $name]
-    set wire [odb::dbNet_create $block ${name}_net]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        lassign [dict get $band_nets [$iterm getNet]] source
-        set net [$iterm getNet]
-        if {[dict exists $band_net_of $source $band]} {
-          set net [dict get $band_net_of $source $band]
+  set fast [[ord::get_db] findMaster [regsub {_(SL|L|R)$} [$master getName] _SL]]
+  if {$fast ne "NULL"} {
+    set master $fast
+  }
+  dict for {band band_loads} $by_band {
+    # the band's loads from south to north, COLUMN_SHARED_LOADS a copy
+    set by_y [lsort -integer -index 1 [lmap iterm $band_loads {
+      lassign [$iterm getAvgXY] ok x y
+      list $iterm $y
+    }]]
+    set chunks [expr {int(ceil(double([llength $by_y]) / $::env(COLUMN_SHARED_LOADS)))}]
+    set size [expr {int(ceil(double([llength $by_y]) / $chunks))}]
+    for {set chunk 0} {$chunk < $chunks} {incr chunk} {
+      set part [lrange $by_y [expr {$chunk * $size}] [expr {($chunk + 1) * $size - 1}]]
+      set name [$inst getName]_band_${band}_$chunk
+      set copy [odb::dbInst_create $block $master $name]
+      set wire [odb::dbNet_create $block ${name}_net]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [dict get $band_nets [$iterm getNet]] source
+          set net [$iterm getNet]
+          if {[dict exists $band_net_of $source $band]} {
+            set net [dict get $band_net_of $source $band]
+          }
+          [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+        } elseif {[$iterm isOutputSignal]} {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect $wire
         }
-        [$copy findITerm [[$iterm getMTerm] getName]] connect $net
-      } elseif {[$iterm isOutputSignal]} {
-        [$copy findITerm [[$iterm getMTerm] getName]] connect $wire
       }
+      set sum_y 0
+      foreach item $part {
+        lassign $item iterm y
+        $iterm disconnect
+        $iterm connect $wire
+        incr sum_y $y
+      }
+      $copy setLocation [expr {$column_east + $dbu}] [expr {$sum_y / [llength $part]}]
+      $copy setPlacementStatus PLACED
+      incr copies
     }
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $wire
-    }
-    $copy setLocation [expr {$column_east + $dbu}] \
-      [expr {round([$column_box yMin] + ($band + 0.5) * ([$column_box yMax] - [$column_box yMin]) \
-        / $::env(COLUMN_TREE_BANDS))}]
-    $copy setPlacementStatus PLACED
-    incr copies
   }
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
@@ -493,3 +547,15 @@ global_connect
 foreach inst $chain {
   $inst setDoNotTouch 1
 }
+
+# the column trees' band and group nets (column_tree)
+set held 0
+foreach net [concat [dict keys $band_nets] $tree_nets] {
+  $net setDoNotTouch 1
+  incr held
+}
+set groups [expr {2 * $::env(COLUMN_TREE_GROUPS)}]
+if {[llength $tree_nets] != $groups} {
+  utl::error FLW 1049 "[llength $tree_nets] group cells in the column trees, expected $groups."
+}
+utl::info FLW 1050 "$held band and group nets of the column trees held dont_touch."

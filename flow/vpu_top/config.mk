@@ -82,9 +82,17 @@ export COLUMN_INVERTER_CELL = INVx8_ASAP7_75t_SL
 # pair (column_chains.tcl)
 export COLUMN_CHAIN_TILE_PORTS = stall
 export COLUMN_TILE_CELL = BUFx6f_ASAP7_75t_SL
-# 16 bands of about 12 um: each band's copy of the store enable gate drives
-# about 33 bits; with 8 bands the resizer strung three buffers behind it
-export COLUMN_TREE_BANDS = 16
+# 32 bands of about 6 um. With 16, a band's net held up to 94 loads over
+# 19 um of the column, and on a routed trial its far pins had 66 ps of wire
+# delay and 0.2 ns of slew; with 8 the resizer strung three buffers behind
+# each band's copy of the store enable gate.
+export COLUMN_TREE_BANDS = 32
+# four groups of eight bands, each with a group cell between the chain and
+# its bands' cells (column_chains.tcl)
+export COLUMN_TREE_GROUPS = 4
+export COLUMN_GROUP_CELL = BUFx16f_ASAP7_75t_SL
+# loads of one band copy of the store enable gate (column_chains.tcl)
+export COLUMN_SHARED_LOADS = 16
 export POST_RESIZE_TCL = $(flow_dir)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(block_dir)/place_repair.tcl
 # every timing repair at the top skips pin swapping, buffer removal and gate
@@ -107,8 +115,13 @@ export TILE_CLOCK_INSERTION ?=
 export TILE_CLOCK_LATE = 40
 # the port column's registers this many ps (SS) after the spine's
 # (flow/vpu_top/cts_post.tcl); each ps later costs the same in hold delay on
-# every ld_data bit
-export COLUMN_CLOCK_LATE = 0
+# every ld_data bit. Across both levels the mean clock arrival that the port
+# budgets count from is the tiles' registers', which come TILE_CLOCK_LATE
+# after the spine's, and the stall paths into the column missed by 57 ps
+# more there than in the top's own timing on the twelfth run, where the
+# column's paths into the spine had 137 ps to spare and ld_data's hold 47 ps
+# at SS (runs/top_route_twelfth.rst).
+export COLUMN_CLOCK_LATE = 40
 # a top register on a port path that comes more than this many ps (SS)
 # before the mean gets delay buffers at its clock pin
 export PORT_CLOCK_WINDOW = 30
