@@ -471,12 +471,18 @@ AND-OR gate, which the flow fences into the column beside its register (the
 column grew from 5.0 to 6.1 um for them). Those loads would slow the tree
 that also carries ``stall`` to the tiles, so each pin has its own chain of
 ``BUFx12f`` along the middle of the spine to the column, at most 80 um a
-segment on M6 and M7 (``flow/vpu_top/column_chains.tcl``). The chain's last
-cell drives one ``BUFx16f`` for each of 16 bands of the column, about 12 um
-each. The enable that synthesis shares over the 520 store bits (``rst_n``
-and not ``stall``) gets a copy of its gate in each band, and ``stall``'s
-complement an inverter in each band, so that no path crosses a second tree;
-the column's D gates start on SLVT. On the ninth run's global route the
+segment on M6 and M7 at three times the usual spacing
+(``flow/vpu_top/column_chains.tcl``). The chain's last cell drives four
+group buffers along the column, and each group buffer drives the cells of
+its eight bands, one ``BUFx16f`` for ``stall`` and one inverter for its
+complement in each band of about 6 um. The enable that synthesis shares
+over the 520 store bits (``rst_n`` and not ``stall``) gets copies of its
+gate in each band, 16 loads a copy, so that no path crosses a second tree.
+The band and group nets are dont_touch, so the resizer can size their
+cells but not string buffers behind them, and the column's D gates and
+the enable's copies start on SLVT. The column's registers are clocked
+40 ps after the spine's, with the tiles, because across both levels the
+port budgets count from the tiles' clock (``runs/top_route_twelfth.rst``). On the ninth run's global route the
 column's stall and reset paths were met (``runs/top_route_ninth.rst``),
 and ``stall`` missed by 15 ps into the four western tiles on the rest of
 its tree. The tiles' 16 ``stall`` pins therefore hang on the chain too, one
@@ -632,7 +638,9 @@ each tile's insertion delay from its timing view, so that registers on both
 sides of a tile port see nearly the same clock. The port column's clock
 gates, and its one register on the free clock, are sides of their own,
 with the delay buffers at their clock pins: on tap 0's spine side they
-came about 50 ps before the mean (``runs/top_route_eighth.rst``). Where a
+came about 50 ps before the mean (``runs/top_route_eighth.rst``). They are
+balanced 40 ps after the spine's sides (``COLUMN_CLOCK_LATE``), level with
+the tiles' registers (``TILE_CLOCK_LATE``). Where a
 column side is later than every other side, the target rises to it. Then
 every top register on a port path more than 30 ps before the mean gets
 delay buffers at its own clock pin (``PORT_CLOCK_WINDOW``), since the port

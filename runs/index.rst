@@ -350,6 +350,46 @@ area the standard-cell area in um2 without taps and fill.
      - 0
      - 2,281
      - ``top_route_eleventh.rst``
+   * - top, twelfth run: the chain at three times the spacing through the flow (commit ``967730f``, the third cold run's placement and tree)
+     - top
+     - sign-off, closed top and its leakage ECO
+     - -0.024
+     - -0.20
+     - 0.009
+     - 0
+     - 0
+     - 2,243
+     - ``top_route_twelfth.rst``
+   * - top, twelfth trial: four group buffers over 16 bands
+     - top
+     - final stage, probed before the ECO
+     - -0.106 (column -0.013)
+     -
+     -
+     - 0
+     - 0
+     -
+     - ``top_route_twelfth.rst``
+   * - top, twelfth trials: the far mantissa segments at three times the spacing, on M6 and M7 and on M6 alone (withdrawn)
+     - top
+     - global route, stopped (rule dropped on 181 and 53 wires)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``top_route_twelfth.rst``
+   * - top, twelfth run: group level and 32 bands in the column's trees, column clocked with the tiles (commit ``e75f45f``)
+     - top
+     - sign-off, closed top
+     - -0.008
+     - -0.029
+     - 0.008
+     - 0
+     - 0
+     - 2,225
+     - ``top_route_twelfth.rst``
 
 Records that decided something without a layout: ``sizing.rst`` (cell
 counts and the register-file depth) and ``bench.rst`` (throughput window and

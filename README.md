@@ -23,16 +23,17 @@ of [runs/signoff.csv](runs/signoff.csv) to the last digit
 come from the ECO database. The top is **not signed off**. The same `make signoff` at `58d6e8f`
 built it in 98 minutes, step for step as its tenth run
 ([runs/top_route_tenth.rst](runs/top_route_tenth.rst)): routed with 0
-markers, it passes DRC, LVS, IR, clocks, port skew, hold and the lock, and
-misses setup at SS by 59.6 ps on `stall` into the port column's D inputs
-(met at TT and FF) and slew on 84 pins (worst 0.387 ns, column gates at the
-end of store mantissa wires from the repeater bay). Its leakage-recovery
-ECO now keeps every met endpoint met, and so recovers less (leakage at TT
-65.8 to 59.9 uW, SLVT 23.8% to 22.5%, RVT 34.7% to 41.4%). A trial after
-that run put the stall and reset chains' wires at three times the spacing
-(commit `83cf5c5`), which took about 40 ps from the stall paths on the
-trial's extraction; it has not yet run through the flow's sign-off
-([runs/top_route_eleventh.rst](runs/top_route_eleventh.rst)).
+markers, it passes DRC, LVS, IR, clocks, port skew, hold and the lock.
+Its latest sign-off, the twelfth run at commit `e75f45f` (a group level
+and 32 bands in the port column's stall and reset trees, the column clocked
+with the tiles, and the stall and reset chains at three times the spacing),
+misses setup at SS by 8.3 ps on 5 of 4,851 endpoints, all `stall` into a
+tile's pin (the eleventh run: -59.6 ps on 954), and slew on 73 pins (worst
+0.4088 ns, the far ends of the segments between the port column and the
+repeater bay). Its leakage-recovery ECO and the flat timing across both
+levels had not finished when this was written; at commit `967730f` the flat
+timing missed by 70 ps on the stall paths into the column
+([runs/top_route_twelfth.rst](runs/top_route_twelfth.rst)).
 
 ![The routed top's M6 and M7: the mantissa wires leave the port column on the west edge over the tile rows and drop to their tile pairs](runs/vpu_top_route.png)
 
@@ -45,7 +46,7 @@ trial's extraction; it has not yet run through the flow's sign-off
 | Mutants caught | 26 of 30, 14 of 20 in control | tile 30 of 30 and 18 of 20, top 28 of 30 and 20 of 20 | `signoff --only mutants` ([doc/verification.rst](doc/verification.rst)) |
 | Coverage | 90% of lines and branches | 100%, 100% | tile ECO's `signoff` |
 | Clock, tile | 1.176 ns at SS, 35 ps uncertainty, 5% OCV | setup +8.5 ps at SS, hold +3.6 ps at FF; after the leakage-recovery ECO +5.9 and +3.6 ps | [runs/tile_eco_second.rst](runs/tile_eco_second.rst), [runs/top_route_ninth.rst](runs/top_route_ninth.rst) |
-| Clock, top | the same | setup -59.6 ps at SS, met at TT and FF; hold +9.4 ps at FF; port skew within its limit; flat across both levels after both ECOs: setup -114 ps at SS, hold +4 ps at FF | `make signoff` at `58d6e8f`, [runs/top_route_eleventh.rst](runs/top_route_eleventh.rst) |
+| Clock, top | the same | setup -8.3 ps at SS (5 endpoints), +106 ps at TT, +160 ps at FF; hold +8.1 ps at FF; port skew 34.6 ps of 58.8; flat across both levels after both ECOs at `967730f`: setup -70 ps at SS, hold +4 ps at FF | twelfth run at `e75f45f` and `967730f`, [runs/top_route_twelfth.rst](runs/top_route_twelfth.rst) |
 | Tile size | about 22,000 cells (plan's estimate) | 16,978 synthesized, 16,685 after the ECO, at 24 register-file entries | `flow/vt_report.py` on the signed-off tile |
 | Spine size | about 14,000 cells (plan's estimate) | 6,334 synthesized, 9,694 placed, port column included | [runs/sizing.rst](runs/sizing.rst) |
 | Tile utilization | 62% | 62.75% of the final placement | `make utilization`, tile ECO |
@@ -67,9 +68,10 @@ tile's closed figures come from its whole `signoff` run inside
 `make signoff` of commit `070b003`, in which both tile runs passed again on
 a tile rebuilt from an empty `build/`; the top's from its sixth run at
 commit `5d6f00e`, its eighth at `39df157`, its ninth at `070b003`, its
-tenth at `a3f74b9` with the ECO fix of its record, and its eleventh, the
+tenth at `a3f74b9` with the ECO fix of its record, its eleventh, the
 `make signoff` from an empty `build/` at `58d6e8f`, which gave both levels'
-closed figures again, as each row names.
+closed figures again, and its twelfth at `967730f` and `e75f45f` (the top's
+timing), as each row names.
 
 ## Status
 
@@ -108,22 +110,17 @@ Closed:
   figures in `runs/signoff.csv`; the tile's views are written from it.
 
 Open, with every known miss and its figure in `signoff/pending`:
-- the top's setup at SS: -59.6 ps on the tenth run on `stall` into the port
-  column's D inputs (the chain's last wire over the column's height and the
-  band fan-out); a trial of a four-group, 32-band enable tree gave -6.5 ps
-  at global route where this run gave -24.5 ps, but its detailed route
-  stuck at 34 markers in and beside the column, so it is not in the flow
-  ([runs/top_route_tenth.rst](runs/top_route_tenth.rst)); chain wires at
-  three times the spacing (commit `83cf5c5`) took about 40 ps from these
-  paths on a trial and wait for the flow's next run
-  ([runs/top_route_eleventh.rst](runs/top_route_eleventh.rst)); the flat
-  timing misses by 114 ps on the same paths;
-- the top's slew: 84 pins, the column's gates at the end of the store
-  mantissa wires from the repeater bay (worst 0.387 ns);
+- the top's setup at SS: -8.3 ps on the twelfth run (commit `e75f45f`),
+  `stall` into the tiles' pins on 5 endpoints: clocking the column with the
+  tiles moved the top's mean clock later, and the ECO cannot buffer the
+  chain; at `967730f` the flat timing missed by 70 ps on the stall paths into
+  the column ([runs/top_route_twelfth.rst](runs/top_route_twelfth.rst));
+- the top's slew: 73 pins, the far ends of the 512 segments between the
+  port column and the repeater bay (worst 0.4088 ns); wider spacing on those
+  segments did not fit global route, on M6 and M7 or on M6 alone;
 - the top's leakage-recovery ECO signs off with the same two misses; it
-  now keeps every met endpoint met (the tenth run's let `scan_out[0]` miss
-  by 9.7 ps), and recovers 9% of the top's own leakage where the tenth
-  run's recovered 49%;
+  keeps every met endpoint met, and recovers 9% of the top's own leakage
+  where the tenth run's recovered 49%;
 - the release, which waits for a closed top;
 - a `make signoff` from a clean checkout that reaches the summary with
   both levels passing: the one at `58d6e8f` ran from an empty `build/` to
