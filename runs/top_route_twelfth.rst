@@ -242,9 +242,14 @@ synthesis to views, beside the trials on CPUs 8-14)::
      - 2,225.2
 
 Every setup miss left is ``stall`` into a tile's pin, which the ECO's
-repair could not mend. The top's leakage-recovery ECO run and the own
-checks (flat timing among them) were still running when this record was
-written, so their figures for this commit are not given here.
+repair could not mend. The own checks on this commit's views: four-state,
+scan shift (32 chains, 27,564 flip-flops), utilization (62.76%) and Vt
+shares pass; flat timing misses setup at SS by 39.2 ps (TNS -17.6 ns, the
+eleventh run -114 ps), now on ``stall`` into the register-file entry gates
+of the western tiles (``g_lane[8]``, ``g_lane[0]``), not into the column,
+and meets it at TT (+90 ps) and FF (+144 ps); hold is met at every corner
+(+4 ps at FF). The top's leakage-recovery ECO run was still going when this
+record was written, so its figures for this commit are not given here.
 
 Next
 ----

@@ -30,9 +30,10 @@ with the tiles, and the stall and reset chains at three times the spacing),
 misses setup at SS by 8.3 ps on 5 of 4,851 endpoints, all `stall` into a
 tile's pin (the eleventh run: -59.6 ps on 954), and slew on 73 pins (worst
 0.4088 ns, the far ends of the segments between the port column and the
-repeater bay). Its leakage-recovery ECO and the flat timing across both
-levels had not finished when this was written; at commit `967730f` the flat
-timing missed by 70 ps on the stall paths into the column
+repeater bay). The flat timing across both levels misses by 39 ps on
+`stall` into the western tiles' register-file entry gates (the eleventh
+run: -114 ps into the column). Its leakage-recovery ECO had not finished
+when this was written
 ([runs/top_route_twelfth.rst](runs/top_route_twelfth.rst)).
 
 ![The routed top's M6 and M7: the mantissa wires leave the port column on the west edge over the tile rows and drop to their tile pairs](runs/vpu_top_route.png)
@@ -46,7 +47,7 @@ timing missed by 70 ps on the stall paths into the column
 | Mutants caught | 26 of 30, 14 of 20 in control | tile 30 of 30 and 18 of 20, top 28 of 30 and 20 of 20 | `signoff --only mutants` ([doc/verification.rst](doc/verification.rst)) |
 | Coverage | 90% of lines and branches | 100%, 100% | tile ECO's `signoff` |
 | Clock, tile | 1.176 ns at SS, 35 ps uncertainty, 5% OCV | setup +8.5 ps at SS, hold +3.6 ps at FF; after the leakage-recovery ECO +5.9 and +3.6 ps | [runs/tile_eco_second.rst](runs/tile_eco_second.rst), [runs/top_route_ninth.rst](runs/top_route_ninth.rst) |
-| Clock, top | the same | setup -8.3 ps at SS (5 endpoints), +106 ps at TT, +160 ps at FF; hold +8.1 ps at FF; port skew 34.6 ps of 58.8; flat across both levels after both ECOs at `967730f`: setup -70 ps at SS, hold +4 ps at FF | twelfth run at `e75f45f` and `967730f`, [runs/top_route_twelfth.rst](runs/top_route_twelfth.rst) |
+| Clock, top | the same | setup -8.3 ps at SS (5 endpoints), +106 ps at TT, +160 ps at FF; hold +8.1 ps at FF; port skew 34.6 ps of 58.8; flat across both levels after both ECOs: setup -39 ps at SS, +90 at TT, +144 at FF, hold +4 ps at FF | twelfth run at `e75f45f` and `967730f`, [runs/top_route_twelfth.rst](runs/top_route_twelfth.rst) |
 | Tile size | about 22,000 cells (plan's estimate) | 16,978 synthesized, 16,685 after the ECO, at 24 register-file entries | `flow/vt_report.py` on the signed-off tile |
 | Spine size | about 14,000 cells (plan's estimate) | 6,334 synthesized, 9,694 placed, port column included | [runs/sizing.rst](runs/sizing.rst) |
 | Tile utilization | 62% | 62.75% of the final placement | `make utilization`, tile ECO |
@@ -113,8 +114,8 @@ Open, with every known miss and its figure in `signoff/pending`:
 - the top's setup at SS: -8.3 ps on the twelfth run (commit `e75f45f`),
   `stall` into the tiles' pins on 5 endpoints: clocking the column with the
   tiles moved the top's mean clock later, and the ECO cannot buffer the
-  chain; at `967730f` the flat timing missed by 70 ps on the stall paths into
-  the column ([runs/top_route_twelfth.rst](runs/top_route_twelfth.rst));
+  chain; the flat timing misses by 39 ps on `stall` into the western tiles'
+  register-file entry gates ([runs/top_route_twelfth.rst](runs/top_route_twelfth.rst));
 - the top's slew: 73 pins, the far ends of the 512 segments between the
   port column and the repeater bay (worst 0.4088 ns); wider spacing on those
   segments did not fit global route, on M6 and M7 or on M6 alone;
