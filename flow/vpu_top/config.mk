@@ -68,14 +68,20 @@ export TOP_MAX_DISPLACEMENT = 500 400
 export DETAIL_PLACEMENT_ARGS = -max_displacement {$(TOP_MAX_DISPLACEMENT)}
 export POST_GLOBAL_PLACE_TCL = $(block_dir)/place_post.tcl
 # stall and rst_n chains to the port column (column_chains.tcl), at most
-# 80 um a segment. On routed wires a segment costs about 20 ps of cell and
-# grows with the square of its length: 33 ps a cell at 80 um on the tenth
-# run, 107 and 128 ps at 185 um on a trial with three cells a chain, which
-# reached the column 13 ps later than six cells did (runs/top_route_eleventh.rst).
+# COLUMN_CHAIN_SPACING um a segment. On routed wires a segment costs about
+# 20 ps of cell and grows with the square of its length: 33 ps a cell at
+# 80 um on the tenth run, 107 and 128 ps at 185 um on a trial with three
+# cells a chain at the usual width and spacing (runs/top_route_eleventh.rst).
+# At twice the width (mantissa_layers.tcl) the wire's resistance halves and
+# the best spacing grows. flow/vpu_top/chain_model.py, a model of the chain
+# in OpenSTA from the routed wires' figures, gives 192 ps for the twelfth
+# run's chain at 80 um (the routed chain: 190 ps), 182 ps at 125 um and the
+# usual width, 177 ps at 80 um and twice the width, and 155 to 163 ps at
+# 125 um and twice the width: three segments of about 123 um.
 export COLUMN_CHAIN_CELL = BUFx12f_ASAP7_75t_SL
-export COLUMN_CHAIN_SPACING = 80
+export COLUMN_CHAIN_SPACING = 125
 export COLUMN_CHAIN_WEST = 30
-export COLUMN_CHAIN_CELLS = 12
+export COLUMN_CHAIN_CELLS = 8
 export COLUMN_TREE_CELL = BUFx16f_ASAP7_75t_SL
 export COLUMN_INVERTER_CELL = INVx8_ASAP7_75t_SL
 # stall's tile pins hang on its chain, one buffer for each tile column's

@@ -1,0 +1,111 @@
+#!/usr/bin/env python3
+"""Delay of the stall and reset chains (column_chains.tcl) in a model.
+
+Each case is a chain of COLUMN_CHAIN_CELL over equal segments of a
+distributed RC wire (20 sections a segment), timed in OpenSTA with the SS
+Liberty, 5% late derate, a 30 ps input slew and 20 fF at the last cell's
+output. The wire figures come from routed runs: 13.6 ohm/um on M6 at the
+usual width (a 235 um mantissa segment had 3.2 kohm) and 0.19 fF/um at
+three times the spacing (0.24 fF/um at the usual spacing, about a fifth
+less with the rule; runs/top_route_eleventh.rst, runs/top_route_twelfth.rst).
+Twice the width halves the resistance; its capacitance is not measured
+here, so two values bound it. The model has no vias, detours or taps.
+
+Usage: chain_model.py [--out DIR]. Prints one line a case: the case, its
+segments, their length, the wire's figures and the arrival at the last
+cell's output in ps. Exits non-zero if sta fails or prints no arrival.
+"""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+CELL = "BUFx12f_ASAP7_75t_SL"
+LIB = "asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz"
+SECTIONS = 20
+# pin buffer to the chain's last cell at COLUMN_CHAIN_WEST (30 um): 370.4 um
+SPAN = 370.4
+
+# case: (segments, ohm/um, fF/um)
+CASES = {
+    "usual width, 80 um spacing (the twelfth run's chain)": (5, 13.6, 0.19),
+    "usual width, 125 um spacing": (3, 13.6, 0.19),
+    "twice the width, 80 um spacing, 0.22 fF/um": (5, 6.8, 0.22),
+    "twice the width, 125 um spacing, 0.22 fF/um": (3, 6.8, 0.22),
+    "twice the width, 125 um spacing, 0.25 fF/um": (3, 6.8, 0.25),
+}
+
+
+def write_case(directory, name, segments, ohm, fF):
+    length = SPAN / segments
+    lines = [f"module {name}(input a, output y);"]
+    lines.append("wire " + ", ".join(f"w{i}" for i in range(segments)) + ";")
+    for i in range(segments + 1):
+        pin_a = "a" if i == 0 else f"w{i - 1}"
+        pin_y = f"w{i}" if i < segments else "y"
+        lines.append(f"{CELL} b{i} (.A({pin_a}), .Y({pin_y}));")
+    lines.append("endmodule")
+    with open(os.path.join(directory, f"{name}.v"), "w") as out:
+        out.write("\n".join(lines) + "\n")
+
+    spef = ['*SPEF "IEEE 1481-1998"', f'*DESIGN "{name}"', '*DATE "model"', '*VENDOR "model"',
+            '*PROGRAM "chain_model.py"', '*VERSION "1"', '*DESIGN_FLOW "model"', "*DIVIDER /",
+            "*DELIMITER :", "*BUS_DELIMITER [ ]", "*T_UNIT 1 PS", "*C_UNIT 1 FF", "*R_UNIT 1 OHM",
+            "*L_UNIT 1 HENRY", ""]
+    for i in range(segments):
+        net = f"w{i}"
+        cap = fF * length
+        spef += [f"*D_NET {net} {cap:.4f}", "*CONN", f"*I b{i}:Y O", f"*I b{i + 1}:A I", "*CAP"]
+        spef += [f"{j} {net}:{j} {cap / SECTIONS:.5f}" for j in range(1, SECTIONS + 1)]
+        spef.append("*RES")
+        node = f"b{i}:Y"
+        for j in range(1, SECTIONS + 1):
+            spef.append(f"{j} {node} {net}:{j} {ohm * length / SECTIONS:.4f}")
+            node = f"{net}:{j}"
+        spef += [f"{SECTIONS + 1} {node} b{i + 1}:A 0.001", "*END", ""]
+    with open(os.path.join(directory, f"{name}.spef"), "w") as out:
+        out.write("\n".join(spef) + "\n")
+
+    lib = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM", LIB)
+    script = f"""read_liberty {lib}
+read_verilog {name}.v
+link_design {name}
+read_spef {name}.spef
+create_clock -name clk -period 1000
+set_input_delay 0 -clock clk [get_ports a]
+set_input_transition 30 [get_ports a]
+set_load 20 [get_ports y]
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+report_checks -to y -unconstrained -digits 1
+"""
+    with open(os.path.join(directory, f"{name}.tcl"), "w") as out:
+        out.write(script)
+    return length
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--out", default="build/chain_model")
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    failed = False
+    for index, (label, (segments, ohm, fF)) in enumerate(CASES.items()):
+        name = f"case{index}"
+        length = write_case(args.out, name, segments, ohm, fF)
+        run = subprocess.run(["sta", "-no_splash", "-exit", f"{name}.tcl"], cwd=args.out,
+                             capture_output=True, text=True, timeout=120)
+        found = re.search(r"^\s*([0-9.]+)\s+data arrival time", run.stdout, re.M)
+        if run.returncode != 0 or not found:
+            print(f"chain_model: FAIL {label}: no arrival from sta (exit {run.returncode})")
+            failed = True
+            continue
+        print(f"{label}: {segments} segments of {length:.1f} um, {ohm} ohm/um, {fF} fF/um: "
+              f"{float(found.group(1)):.1f} ps")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
