@@ -470,9 +470,14 @@ about 100 ps later than a gate's enable, and it costs each register an
 AND-OR gate, which the flow fences into the column beside its register (the
 column grew from 5.0 to 6.1 um for them). Those loads would slow the tree
 that also carries ``stall`` to the tiles, so each pin has its own chain of
-``BUFx12f`` along the middle of the spine to the column, at most 80 um a
-segment on M6 and M7 at three times the usual spacing
-(``flow/vpu_top/column_chains.tcl``). The chain's last cell drives four
+four ``BUFx12f`` along the middle of the spine to the column, three
+segments of about 123 um on M6 and M7 at twice the usual width and three
+times the usual spacing (``flow/vpu_top/column_chains.tcl``). The spacing
+takes about a fifth of the wire's capacitance and the width half its
+resistance, which moves the best spacing from about 80 um to over 120 um;
+``flow/vpu_top/chain_model.py`` times both chains from the routed wires'
+figures (192 ps for six cells at the usual width, 155 to 163 ps for
+four at twice the width). The chain's last cell drives four
 group buffers along the column, and each group buffer drives the cells of
 its eight bands, one ``BUFx16f`` for ``stall`` and one inverter for its
 complement in each band of about 6 um. The enable that synthesis shares
