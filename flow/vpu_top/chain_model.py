@@ -1,19 +1,18 @@
 #!/usr/bin/env python3
 """Delay of the stall and reset chains (column_chains.tcl) in a model.
 
-Each case is a chain of COLUMN_CHAIN_CELL over equal segments of a
-distributed RC wire (20 sections a segment), timed in OpenSTA with the SS
-Liberty, 5% late derate, a 30 ps input slew and 20 fF at the last cell's
-output. The wire figures come from routed runs: 13.6 ohm/um on M6 at the
-usual width (a 235 um mantissa segment had 3.2 kohm) and 0.19 fF/um at
-three times the spacing (0.24 fF/um at the usual spacing, about a fifth
-less with the rule; runs/top_route_eleventh.rst, runs/top_route_twelfth.rst).
-Twice the width halves the resistance; its capacitance is not measured
-here, so two values bound it. The model has no vias, detours or taps.
+Each case is a chain of one cell over equal segments of a distributed RC
+wire (20 sections a segment), timed in OpenSTA with the SS Liberty, 5% late
+derate, a 30 ps input slew and 20 fF at the last cell's output. The wire
+figures come from routed runs: 13.6 ohm/um on M6 (a 235 um mantissa
+segment had 3.2 kohm) and 0.19 fF/um at three times the spacing (0.24 fF/um
+at the usual spacing, about a fifth less with the rule;
+runs/top_route_eleventh.rst, runs/top_route_twelfth.rst). The model has no
+vias, detours or taps.
 
 Usage: chain_model.py [--out DIR]. Prints one line a case: the case, its
-segments, their length, the wire's figures and the arrival at the last
-cell's output in ps. Exits non-zero if sta fails or prints no arrival.
+segments, their length and the arrival at the last cell's output in ps.
+Exits non-zero if sta fails or prints no arrival.
 """
 
 import argparse
@@ -22,30 +21,32 @@ import re
 import subprocess
 import sys
 
-CELL = "BUFx12f_ASAP7_75t_SL"
 LIB = "asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz"
 SECTIONS = 20
 # pin buffer to the chain's last cell at COLUMN_CHAIN_WEST (30 um): 370.4 um
 SPAN = 370.4
 
-# case: (segments, ohm/um, fF/um)
+OHM = 13.6
+FF = 0.19
+
+# case: (cell, segments); an inverter chain needs an even number of cells
 CASES = {
-    "usual width, 80 um spacing (the twelfth run's chain)": (5, 13.6, 0.19),
-    "usual width, 125 um spacing": (3, 13.6, 0.19),
-    "twice the width, 80 um spacing, 0.22 fF/um": (5, 6.8, 0.22),
-    "twice the width, 125 um spacing, 0.22 fF/um": (3, 6.8, 0.22),
-    "twice the width, 125 um spacing, 0.25 fF/um": (3, 6.8, 0.25),
+    "six BUFx12f (the twelfth run's chain)": ("BUFx12f_ASAP7_75t_SL", 5),
+    "four BUFx12f": ("BUFx12f_ASAP7_75t_SL", 3),
+    "six INVx13": ("INVx13_ASAP7_75t_SL", 5),
+    "four INVx13": ("INVx13_ASAP7_75t_SL", 3),
+    "six CKINVDCx16": ("CKINVDCx16_ASAP7_75t_SL", 5),
 }
 
 
-def write_case(directory, name, segments, ohm, fF):
+def write_case(directory, name, cell, segments, ohm=OHM, fF=FF):
     length = SPAN / segments
     lines = [f"module {name}(input a, output y);"]
     lines.append("wire " + ", ".join(f"w{i}" for i in range(segments)) + ";")
     for i in range(segments + 1):
         pin_a = "a" if i == 0 else f"w{i - 1}"
         pin_y = f"w{i}" if i < segments else "y"
-        lines.append(f"{CELL} b{i} (.A({pin_a}), .Y({pin_y}));")
+        lines.append(f"{cell} b{i} (.A({pin_a}), .Y({pin_y}));")
     lines.append("endmodule")
     with open(os.path.join(directory, f"{name}.v"), "w") as out:
         out.write("\n".join(lines) + "\n")
@@ -92,9 +93,9 @@ def main():
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     failed = False
-    for index, (label, (segments, ohm, fF)) in enumerate(CASES.items()):
+    for index, (label, (cell, segments)) in enumerate(CASES.items()):
         name = f"case{index}"
-        length = write_case(args.out, name, segments, ohm, fF)
+        length = write_case(args.out, name, cell, segments)
         run = subprocess.run(["sta", "-no_splash", "-exit", f"{name}.tcl"], cwd=args.out,
                              capture_output=True, text=True, timeout=120)
         found = re.search(r"^\s*([0-9.]+)\s+data arrival time", run.stdout, re.M)
@@ -102,8 +103,7 @@ def main():
             print(f"chain_model: FAIL {label}: no arrival from sta (exit {run.returncode})")
             failed = True
             continue
-        print(f"{label}: {segments} segments of {length:.1f} um, {ohm} ohm/um, {fF} fF/um: "
-              f"{float(found.group(1)):.1f} ps")
+        print(f"{label}: {segments} segments of {length:.1f} um: {float(found.group(1)):.1f} ps")
     return 1 if failed else 0
 
 

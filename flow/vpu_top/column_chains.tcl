@@ -7,9 +7,11 @@
 # pins therefore gets its own chain of COLUMN_CHAIN_CELL along the middle
 # of the spine, no more than COLUMN_CHAIN_SPACING apart, which takes over
 # the pin's loads that global placement put west of COLUMN_CHAIN_WEST. The
-# chain's cells and inner wires are dont_touch and go on M6 and M7 like the
-# mantissa wires (mantissa_layers.tcl). The last wire drives one buffer
-# for each band of the column (column_tree), which the resizer may size.
+# chain's cells are inverters, an even number of them, so that the chain
+# ends in the pin's polarity and every other wire carries the complement.
+# The chain's cells and inner wires are dont_touch and go on M6 and M7 like
+# the mantissa wires (mantissa_layers.tcl). The last wire drives the
+# column's tree (column_tree), whose cells the resizer may size.
 global column_box column_east west_limit
 set block [ord::get_db_block]
 set chain_master [[ord::get_db] findMaster $::env(COLUMN_CHAIN_CELL)]
@@ -298,6 +300,9 @@ foreach port {stall rst_n} {
   # chain from the pin west along the spine, its first cell at the pin and
   # its last at COLUMN_CHAIN_WEST
   set count [expr {int(ceil(double($pin_x - $west_limit) / $spacing)) + 1}]
+  if {$count % 2} {
+    incr count
+  }
   set step [expr {($pin_x - $west_limit) / ($count - 1)}]
   set from $root
   set chain_xs {}
@@ -334,12 +339,17 @@ foreach port {stall rst_n} {
   # passes over their pins. Each tile column's pair of pins gets a
   # COLUMN_TILE_CELL on the chain wire that runs over it (or, west of the
   # chain's last cell, on the wire into that cell), on the spine's middle
-  # line below the pins.
+  # line below the pins; a wire that carries the complement gets a
+  # COLUMN_TILE_INVERTER_CELL instead.
   set tile_buffers 0
   if {$port in $::env(COLUMN_CHAIN_TILE_PORTS)} {
     set tile_master [[ord::get_db] findMaster $::env(COLUMN_TILE_CELL)]
     if {$tile_master eq "NULL"} {
       utl::error FLW 1039 "No cell $::env(COLUMN_TILE_CELL)."
+    }
+    set tile_inverter [[ord::get_db] findMaster $::env(COLUMN_TILE_INVERTER_CELL)]
+    if {$tile_inverter eq "NULL"} {
+      utl::error FLW 1051 "No cell $::env(COLUMN_TILE_INVERTER_CELL)."
     }
     set pairs {}
     foreach iterm [leaves $root] {
@@ -353,18 +363,25 @@ foreach port {stall rst_n} {
         expected 16."
     }
     dict for {x iterms} $pairs {
+      # the output of the chain's cell INDEX carries the complement if
+      # INDEX is even
       set feed ""
+      set master $tile_master
       for {set index 0} {$index < $count - 1} {incr index} {
         if {$x >= [lindex $chain_xs [expr {$index + 1}]] || $index == $count - 2} {
           set feed [lindex $chain_nets $index]
+          if {$index % 2 == 0} {
+            set master $tile_inverter
+          }
           break
         }
       }
       if {$x >= [lindex $chain_xs 0]} {
         set feed $root
+        set master $tile_master
       }
       set name column_${port}_tiles_$tile_buffers
-      set inst [odb::dbInst_create $block $tile_master $name]
+      set inst [odb::dbInst_create $block $master $name]
       set wire [odb::dbNet_create $block ${name}_net]
       # the chain's wires are dont_touch once built
       set held [$feed isDoNotTouch]
@@ -376,7 +393,7 @@ foreach port {stall rst_n} {
         $iterm disconnect
         $iterm connect $wire
       }
-      $inst setLocation [expr {max($x, $west_limit)}] [expr {$pin_y - [$tile_master getHeight] / 2}]
+      $inst setLocation [expr {max($x, $west_limit)}] [expr {$pin_y - [$master getHeight] / 2}]
       $inst setPlacementStatus PLACED
       incr tile_buffers
     }

@@ -71,23 +71,24 @@ export POST_GLOBAL_PLACE_TCL = $(block_dir)/place_post.tcl
 # COLUMN_CHAIN_SPACING um a segment. On routed wires a segment costs about
 # 20 ps of cell and grows with the square of its length: 33 ps a cell at
 # 80 um on the tenth run, 107 and 128 ps at 185 um on a trial with three
-# cells a chain at the usual width and spacing (runs/top_route_eleventh.rst).
-# At twice the width (mantissa_layers.tcl) the wire's resistance halves and
-# the best spacing grows. flow/vpu_top/chain_model.py, a model of the chain
+# cells a chain (runs/top_route_eleventh.rst). An inverter's own delay is
+# about half a buffer's. flow/vpu_top/chain_model.py, a model of the chain
 # in OpenSTA from the routed wires' figures, gives 192 ps for the twelfth
-# run's chain at 80 um (the routed chain: 190 ps), 182 ps at 125 um and the
-# usual width, 177 ps at 80 um and twice the width, and 155 to 163 ps at
-# 125 um and twice the width: three segments of about 123 um.
-export COLUMN_CHAIN_CELL = BUFx12f_ASAP7_75t_SL
-export COLUMN_CHAIN_SPACING = 125
+# run's six BUFx12f (the routed chain: 190 ps) and 157 ps for six INVx13
+# at the same spacing; wider wires are not allowed on M6 and M7
+# (mantissa_layers.tcl).
+export COLUMN_CHAIN_CELL = INVx13_ASAP7_75t_SL
+export COLUMN_CHAIN_SPACING = 80
 export COLUMN_CHAIN_WEST = 30
-export COLUMN_CHAIN_CELLS = 8
+export COLUMN_CHAIN_CELLS = 12
 export COLUMN_TREE_CELL = BUFx16f_ASAP7_75t_SL
 export COLUMN_INVERTER_CELL = INVx8_ASAP7_75t_SL
 # stall's tile pins hang on its chain, one buffer for each tile column's
 # pair (column_chains.tcl)
 export COLUMN_CHAIN_TILE_PORTS = stall
 export COLUMN_TILE_CELL = BUFx6f_ASAP7_75t_SL
+# on a chain wire that carries the complement
+export COLUMN_TILE_INVERTER_CELL = INVx4_ASAP7_75t_SL
 # 32 bands of about 6 um. With 16, a band's net held up to 94 loads over
 # 19 um of the column, and on a routed trial its far pins had 66 ps of wire
 # delay and 0.2 ns of slew; with 8 the resizer strung three buffers behind

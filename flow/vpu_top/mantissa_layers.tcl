@@ -59,13 +59,16 @@ proc mantissa_wires_type {type} {
 }
 
 # column_chain_rule: the column chains' wires (column_chains.tcl) get a
-# non-default rule of twice the width and three times the spacing on M6
-# and M7. Returns the number of wires.
+# non-default rule of three times the spacing on M6 and M7. Returns the
+# number of wires. The width stays: the kit's deck allows no M6 or M7 of an
+# even multiple of the minimum width (M6.W.3), a via must be as wide as its
+# wire (V5.M6.AUX.2), and the technology's width table gives 0.032 um and
+# then 0.16 um.
 proc column_chain_rule {} {
   set block [ord::get_db_block]
   set rule [$block findNonDefaultRule column_chain]
   if {$rule eq "NULL"} {
-    create_ndr -name column_chain -spacing {M6 *3 M7 *3} -width {M6 *2 M7 *2}
+    create_ndr -name column_chain -spacing {M6 *3 M7 *3} -width {M6 *1 M7 *1}
     set rule [$block findNonDefaultRule column_chain]
   }
   set count 0
@@ -78,7 +81,6 @@ proc column_chain_rule {} {
   if {$count != $::env(COLUMN_CHAIN_CELLS)} {
     utl::error FLW 1046 "$count column chain wires on the column_chain rule, expected $::env(COLUMN_CHAIN_CELLS)."
   }
-  utl::info FLW 1047 "$count column chain wires on the column_chain rule (twice the width and three times the spacing on M6\
-    and M7)."
+  utl::info FLW 1047 "$count column chain wires on the column_chain rule (three times the spacing on M6 and M7)."
   return $count
 }

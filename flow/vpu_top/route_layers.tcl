@@ -34,13 +34,11 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 source [file join [file dirname [info script]] mantissa_layers.tcl]
 mantissa_wires_type CLOCK
 
-# stall and reset chains at twice the width and three times the spacing
+# stall and reset chains at three times the spacing
 # On a routed trial the chain's wires had 0.24 fF a micron where the
 # platform's M6 estimate has 0.18, most of it coupling to the wires
 # beside them, and a 185 um segment took 107 ps at its cell
-# (runs/top_route_eleventh.rst). Three times the spacing took about a
-# fifth of that capacitance; twice the width halves the resistance, so the
-# chain needs fewer cells (config.mk). The chain's 8 wires take about three
+# (runs/top_route_eleventh.rst). The chain's 12 wires take three
 # tracks each on M6 and M7.
 column_chain_rule
 
