@@ -470,14 +470,16 @@ about 100 ps later than a gate's enable, and it costs each register an
 AND-OR gate, which the flow fences into the column beside its register (the
 column grew from 5.0 to 6.1 um for them). Those loads would slow the tree
 that also carries ``stall`` to the tiles, so each pin has its own chain of
-four ``BUFx12f`` along the middle of the spine to the column, three
-segments of about 123 um on M6 and M7 at twice the usual width and three
-times the usual spacing (``flow/vpu_top/column_chains.tcl``). The spacing
-takes about a fifth of the wire's capacitance and the width half its
-resistance, which moves the best spacing from about 80 um to over 120 um;
-``flow/vpu_top/chain_model.py`` times both chains from the routed wires'
-figures (192 ps for six cells at the usual width, 155 to 163 ps for
-four at twice the width). The chain's last cell drives four
+six ``INVx13`` along the middle of the spine to the column, at most 80 um a
+segment on M6 and M7 at three times the usual spacing
+(``flow/vpu_top/column_chains.tcl``). The spacing takes about a fifth of
+the wire's capacitance. An inverter's own delay is about half a buffer's,
+and ``flow/vpu_top/chain_model.py`` times the chain from the routed wires'
+figures at 157 ps, against 192 ps for six ``BUFx12f``. Wider wires are not
+an option: the kit's deck allows no M6 or M7 of an even multiple of the
+minimum width, and the next width in the technology's table is five times
+the minimum. Every other chain wire carries the complement, so a tile
+pair's cell on such a wire is an inverter. The chain's last cell drives four
 group buffers along the column, and each group buffer drives the cells of
 its eight bands, one ``BUFx16f`` for ``stall`` and one inverter for its
 complement in each band of about 6 um. The enable that synthesis shares
@@ -491,8 +493,8 @@ port budgets count from the tiles' clock (``runs/top_route_twelfth.rst``). On th
 column's stall and reset paths were met (``runs/top_route_ninth.rst``),
 and ``stall`` missed by 15 ps into the four western tiles on the rest of
 its tree. The tiles' 16 ``stall`` pins therefore hang on the chain too, one
-``BUFx6f`` for each tile column's pair, on the chain wire that passes over
-their pins.
+``BUFx6f`` (or ``INVx4`` on a complement wire) for each tile column's pair,
+on the chain wire that passes over their pins.
 
 .. list-table:: Port column enables
    :header-rows: 1
@@ -611,8 +613,15 @@ own row and drop to its pins on M7. A wire to the far half of a row is up to
 SS against the 0.32 ns limit (``runs/top_route_sixth.rst``). Tiles can hold
 no top-level cell, so a 5.4 um repeater bay takes the place of the channel
 between tile columns 3 and 4, the middle of each row, and each of the 512
-wires to columns 4 to 7 gets one ``BUFx12f`` there. No unrepeated segment
-is then much longer than 200 um. Between the tiles' 1.08 um halos the bay
+wires to columns 4 to 7 gets one ``BUFx12f`` there. Each repeater stands
+at the height of its column end (``flow/vpu_top/mantissa_repeaters.tcl``),
+so the segment between the column and the bay runs straight, about 198 um,
+and the bay's segment to the tile takes the vertical run: the far lanes'
+registers stand in the half of their row next to the spine. Placed so, the
+column's segments spanned 197 to 216 um on a trial
+(``runs/top_route_thirteenth.rst``); the twelfth run's placer had left
+them up to 235 um long, and all its slew misses were their far ends
+(``runs/top_route_twelfth.rst``). Between the tiles' 1.08 um halos the bay
 leaves 3.2 um of each of its 616 rows, room for two such cells, so the
 repeaters take about 40% of it and leave room for its taps and for repair
 buffers. The bay widens the die by 3.24 um. The column's rows are narrower than 14 um,

@@ -390,6 +390,26 @@ area the standard-cell area in um2 without taps and fill.
      - 0
      - 2,225
      - ``top_route_twelfth.rst``
+   * - top, thirteenth run: ``make signoff`` from an empty ``build/``, the chain at twice the width (commit ``1ebb3ba``; stopped: the width breaks M6.W.3)
+     - top
+     - detailed route, stopped (tile signed off in the same run)
+     - +0.0002 (global route's repair)
+     -
+     -
+     - 0
+     - 3 (iteration 27)
+     -
+     - ``top_route_thirteenth.rst``
+   * - top, thirteenth trials: the longest column-to-bay segments at twice the width (withdrawn)
+     - top
+     - global route, stopped (GRT-0228)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``top_route_thirteenth.rst``
 
 Records that decided something without a layout: ``sizing.rst`` (cell
 counts and the register-file depth) and ``bench.rst`` (throughput window and

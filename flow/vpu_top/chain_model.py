@@ -10,9 +10,14 @@ at the usual spacing, about a fifth less with the rule;
 runs/top_route_eleventh.rst, runs/top_route_twelfth.rst). The model has no
 vias, detours or taps.
 
+The same model gives the far-end slew of one mantissa segment between the
+port column and the repeater bay (13.9 ohm/um and 0.26 fF/um: a 235 um
+segment had 3.2 kohm and up to 60 fF), driven by a BUFx12f_L into another.
+
 Usage: chain_model.py [--out DIR]. Prints one line a case: the case, its
-segments, their length and the arrival at the last cell's output in ps.
-Exits non-zero if sta fails or prints no arrival.
+segments, their length and the arrival at the last cell's output in ps,
+then one line a segment length with its far-end slew in ps. Exits non-zero
+if sta fails or prints no figure.
 """
 
 import argparse
@@ -22,6 +27,7 @@ import subprocess
 import sys
 
 LIB = "asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz"
+SEGMENT_LIB = "asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz"
 SECTIONS = 20
 # pin buffer to the chain's last cell at COLUMN_CHAIN_WEST (30 um): 370.4 um
 SPAN = 370.4
@@ -38,9 +44,12 @@ CASES = {
     "six CKINVDCx16": ("CKINVDCx16_ASAP7_75t_SL", 5),
 }
 
+# mantissa segments: lengths in um
+SEGMENTS = (198, 205, 215, 235)
 
-def write_case(directory, name, cell, segments, ohm=OHM, fF=FF):
-    length = SPAN / segments
+
+def write_case(directory, name, cell, segments, ohm=OHM, fF=FF, span=SPAN, lib=LIB):
+    length = span / segments
     lines = [f"module {name}(input a, output y);"]
     lines.append("wire " + ", ".join(f"w{i}" for i in range(segments)) + ";")
     for i in range(segments + 1):
@@ -69,7 +78,7 @@ def write_case(directory, name, cell, segments, ohm=OHM, fF=FF):
     with open(os.path.join(directory, f"{name}.spef"), "w") as out:
         out.write("\n".join(spef) + "\n")
 
-    lib = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM", LIB)
+    lib = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM", lib)
     script = f"""read_liberty {lib}
 read_verilog {name}.v
 link_design {name}
@@ -80,11 +89,21 @@ set_input_transition 30 [get_ports a]
 set_load 20 [get_ports y]
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
-report_checks -to y -unconstrained -digits 1
+report_checks -to y -unconstrained -digits 1 -fields {{slew input_pins}}
 """
     with open(os.path.join(directory, f"{name}.tcl"), "w") as out:
         out.write(script)
     return length
+
+
+def run_sta(directory, name, pattern):
+    """The first figure that PATTERN finds in sta's report on case NAME, or None."""
+    run = subprocess.run(["sta", "-no_splash", "-exit", f"{name}.tcl"], cwd=directory,
+                         capture_output=True, text=True, timeout=120)
+    found = re.search(pattern, run.stdout, re.M)
+    if run.returncode != 0 or not found:
+        return None
+    return float(found.group(1))
 
 
 def main():
@@ -96,14 +115,21 @@ def main():
     for index, (label, (cell, segments)) in enumerate(CASES.items()):
         name = f"case{index}"
         length = write_case(args.out, name, cell, segments)
-        run = subprocess.run(["sta", "-no_splash", "-exit", f"{name}.tcl"], cwd=args.out,
-                             capture_output=True, text=True, timeout=120)
-        found = re.search(r"^\s*([0-9.]+)\s+data arrival time", run.stdout, re.M)
-        if run.returncode != 0 or not found:
-            print(f"chain_model: FAIL {label}: no arrival from sta (exit {run.returncode})")
+        found = run_sta(args.out, name, r"^\s*([0-9.]+)\s+data arrival time")
+        if found is None:
+            print(f"chain_model: FAIL {label}: no arrival from sta")
             failed = True
             continue
-        print(f"{label}: {segments} segments of {length:.1f} um: {float(found.group(1)):.1f} ps")
+        print(f"{label}: {segments} segments of {length:.1f} um: {found:.1f} ps")
+    for length in SEGMENTS:
+        name = f"segment{length}"
+        write_case(args.out, name, "BUFx12f_ASAP7_75t_L", 1, 13.9, 0.26, length, SEGMENT_LIB)
+        found = run_sta(args.out, name, r"^\s*([0-9.]+)\s+[0-9.]+\s+[0-9.]+ [v^] b1/A ")
+        if found is None:
+            print(f"chain_model: FAIL mantissa segment of {length} um: no slew from sta")
+            failed = True
+            continue
+        print(f"mantissa segment of {length} um: far-end slew {found:.1f} ps")
     return 1 if failed else 0
 
 

@@ -1,0 +1,151 @@
+Top, thirteenth run: the chain's cells, the repeaters' height, and a stopped cold run
+======================================================================================
+
+This record covers a cold ``make signoff`` that was stopped in the top's
+detailed route because its chain wires broke the kit's width rules, the
+repeater placement that shortens the mantissa segments between the port
+column and the repeater bay, three trials of a wider rule on those
+segments, and the flow of commit ``69c7aa2``, whose chain is built of
+inverters.
+
+What the twelfth run left
+-------------------------
+
+Commit ``e75f45f`` missed setup at SS by 8.3 ps on 5 endpoints, all
+``stall`` into a tile's pin, and slew on 73 pins, all far ends of the 512
+segments between the port column and the bay, 197 to 235 um long
+(``runs/top_route_twelfth.rst``). Flat timing across both levels missed by
+39.2 ps on ``stall`` into the western tiles' register-file entry gates.
+The chain from the ``stall`` pin to the column took 190 ps.
+
+A model of the chain
+--------------------
+
+``flow/vpu_top/chain_model.py`` builds the chain as a netlist of its cells
+over distributed RC segments (13.6 ohm/um and 0.19 fF/um, the routed
+wires' figures at three times the spacing) and times it in OpenSTA at SS.
+The twelfth run's chain of six ``BUFx12f`` comes out at 192 ps, against
+190 ps routed. A buffer's own delay is about 20 ps of a 33 ps segment, so
+the cell, not the wire, sets the chain's delay:
+
+.. list-table:: The chain in the model, from the pin's cell to the last cell's output (ps, SS)
+   :header-rows: 1
+
+   * - Chain
+     - Delay
+   * - six ``BUFx12f``, five segments of 74 um (the twelfth run)
+     - 192.3
+   * - four ``BUFx12f``, three segments of 124 um
+     - 181.5
+   * - six ``INVx13``, five segments of 74 um
+     - 156.7
+   * - four ``INVx13``, three segments of 124 um
+     - 161.0
+   * - six ``CKINVDCx16``, five segments of 74 um
+     - 158.1
+
+A first version of the model also had wires of twice the width (half the
+resistance), and gave 155 to 163 ps for four ``BUFx12f`` at 124 um.
+
+The chain at twice the width (stopped)
+--------------------------------------
+
+Commit ``fa68fcb`` gave the chain's wires twice the width at three times
+the spacing and four ``BUFx12f`` a pin; ``1ebb3ba`` added the repeaters'
+height (below). ``make signoff`` ran at ``1ebb3ba`` in a clean clone with
+an empty ``build/`` from 22:02 UTC, eight threads.
+
+- Tile: synthesis to views in 67 minutes; both tile configurations passed
+  (``SIGNOFF PASS``, 28 and 29 checks).
+- Top placement: worst -57 ps (``stall`` into ``load_q[156]``), as on the
+  twelfth run; the platform's average wire RC at placement does not see a
+  chain rule.
+- Global route: 0 overflow in 16.5 minutes; the stage's repair started at
+  -57.0 ps on 72 endpoints (the spine's loop gate enable) and ended at
+  +0.2 ps with none missing (the twelfth run: -4.8 ps on 4).
+- Detailed route: 10,803, 3,542, 3,542, 551, 213, 157, 132, 129, 20, 18, 10,
+  10, then 6 to 17 markers for 13 iterations and 3 at the 27th, most of
+  them ``Rect Only`` on M6 where the chain's wide wires meet a via.
+
+The kit's KLayout deck, which sign-off runs, has ``M6.W.3 : M6 vertical
+width may not be an even integer multiple of its minimum width``, the same
+on M7, and ``V5.M6.AUX.2 : V5 must exactly be the same width as M6``; the
+technology LEF's width table on M6 and M7 is 0.032, 0.16, 0.288, 0.416 and
+0.544 um. A wire of twice the minimum width is not allowed, and the next
+width is five times the minimum. The run was stopped at 00:38 UTC, in the
+top's detailed route, and its figures are not sign-off figures.
+
+Repeaters at the height of their column end
+-------------------------------------------
+
+Every far-lane register stands in the half of its row next to the spine
+(lanes 4 to 7 and 12 to 15 have their pins there), and the repeater's
+place between its two ends does not change the wire length, so the placer
+had pulled the repeaters toward the tiles' pins and the column's segment
+carried the vertical run. ``flow/vpu_top/mantissa_repeaters.tcl`` moves
+each repeater, after global placement, to the height of the cell at its
+column end; detailed placement then legalizes it in the bay.
+
+.. list-table:: Pin-to-pin span of the 512 segments at placement (um)
+   :header-rows: 1
+
+   * - Placement
+     - Column to bay: min, median, 90%, max
+     - Over 205 um
+     - Bay to tile: median, max
+   * - trial on the placed tile's abstract (``1ebb3ba``, six threads)
+     - 196.9, 201.9, 206.0, 215.6
+     - 77
+     - 25.6, 153.5
+   * - ``69c7aa2`` on the routed tile's views (eight threads)
+     - 197.2, 201.7, 205.2, 212.2
+     - 60
+     - 30.9, 126.8
+
+The twelfth run's routed segments reached 235 um. In
+``flow/vpu_top/chain_model.py``'s segment (13.9 ohm/um, 0.26 fF/um, a
+``BUFx12f_L`` into another) the far-end slew is 273 ps at 235 um, 232 ps at
+215 um, 213 ps at 205 um and 200 ps at 198 um. Sign-off read 0.4088 ns at
+the worst pin, so the model's slew is low by about a third, and only its
+ratios are used here: scaled by them, a straight 200 um segment would read
+about 0.30 ns and a 212 um one about 0.34 ns, against the limit of
+0.32 ns. These are estimates; the routed figures follow.
+
+The longest segments at twice the width (withdrawn)
+---------------------------------------------------
+
+Three trials on the placed and clocked top of ``1ebb3ba`` (six threads,
+CPUs 9-14) gave the segments whose pins spanned more than 202 um (248 and
+249 of 512) a rule of their own in global route:
+
+- twice the width on M6 and M7: ``[ERROR GRT-0228] Horizontal edge usage
+  exceeds the maximum allowed. (12, 167) usage=65441 limit=3300`` after
+  73 seconds;
+- twice the width and twice the spacing: the same error at the same edge;
+- the chain's rule (twice the width, three times the spacing): the router
+  disabled it on 50 wires (``GRT-0273``) and then stopped with
+  ``GRT-0228`` at (325, 151), usage 65451.
+
+A usage of 65,441 against a limit of 3,300 reads as a count that wrapped
+below zero, so global route cannot carry a second wide rule here. The
+width is not allowed by the deck either (above), so the rule is withdrawn
+and no code landed.
+
+The flow of commit ``69c7aa2``
+------------------------------
+
+The chain's wires go back to the usual width, at three times the spacing,
+and each pin's chain is six ``INVx13``: every other wire carries the
+complement, and a tile pair's cell on such a wire is an ``INVx4``. On the
+placed top all 16 tile pins and all 1,592 cell loads of ``stall`` that
+exist both before and after the chain keep their polarity (an odb script
+that counts the inverters from the pin to each load); the store enable's
+shared gate is replaced by its 50 band copies.
+
+The trial ran in a clean clone at ``69c7aa2`` on the tile views of the
+stopped cold run above (the tile's inputs are the same), eight threads on
+CPUs 0-7, from synthesis on.
+
+- Placement: worst -60 ps (``stall`` into ``load_q[395]``, through the six
+  inverters and two group and band cells), ``stall`` to the tiles' pins
+  -12 ps; as above, the placement estimate does not see the chain's rule.
