@@ -410,6 +410,16 @@ area the standard-cell area in um2 without taps and fill.
      -
      -
      - ``top_route_thirteenth.rst``
+   * - top, thirteenth run's trial: six ``INVx13`` a chain, repeaters at their column end's height (commit ``69c7aa2``, the stopped run's tile views)
+     - top
+     - sign-off, closed top
+     - +0.008
+     - 0
+     - 0.010
+     - 0
+     - 0
+     - 2,233
+     - ``top_route_thirteenth.rst``
 
 Records that decided something without a layout: ``sizing.rst`` (cell
 counts and the register-file depth) and ``bench.rst`` (throughput window and

@@ -149,3 +149,107 @@ CPUs 0-7, from synthesis on.
 - Placement: worst -60 ps (``stall`` into ``load_q[395]``, through the six
   inverters and two group and band cells), ``stall`` to the tiles' pins
   -12 ps; as above, the placement estimate does not see the chain's rule.
+- Global route: 0 overflow in 11 minutes; the stage's repair started at
+  -54.8 ps on 61 endpoints (the loop gate's enable in the spine) and ended
+  at +7.3 ps with none missing (the twelfth run: -4.8 ps on 4).
+- Detailed route: 0 markers after 16 iterations (10,369, 3,623, 4,047,
+  712, 322, 192, 149, 141, 95, 85, 23, 23, 2, 2, 1, 1, 0), about 50
+  minutes.
+- Final stage, before the ECO (the flow's extraction, OpenSTA at SS, worst
+  slack by class):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Twelfth run, ``e75f45f`` (ps)
+     - This trial, ``69c7aa2`` (ps)
+   * - ``stall`` into the column
+     - -2.7
+     - +54.0
+   * - ``rst_n`` into the column
+     - +32.3
+     - +121.9
+   * - ``stall`` to the tiles' pins
+     - -8.3
+     - +25.7
+   * - tiles' ``loop_mask`` into the spine
+     - -60.9
+     - -71.8
+   * - spine into the tiles' ``pk_shift``
+     - -35.7
+     - -42.1
+
+- The ECO's repair started at -71.8 ps on 80 endpoints (``loop_mask[1]``)
+  and ended at +10.2 ps with none missing; 47 hold buffers; its route 0
+  markers after 7 iterations (1,372, 192, 116, 9, 7, 7, 0).
+
+The inverter chain gained 34 to 57 ps on every ``stall`` and ``rst_n``
+class, more than the model's 36 ps on the chain alone, so the ECO no
+longer stops on the chain's nets (``RSZ-0075``) and brings the loop class
+back as on the eleventh run.
+
+Sign-off of the closed top (``signoff/vpu_top.toml`` on the ECO database,
+from 02:27 UTC beside the leakage-recovery ECO)::
+
+    fail slew/func/SS: 78 pins over; worst _11286_/A 0.4144 ns (at most 0.32), _11315_/A 0.4115 ns (at most 0.32)
+    fail pending/*: nothing fails under the pending row vpu_top:slack: remove the row
+    fail vpu_tile: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL vpu_top (not signed off): 26 passed; failed: slack, levels; open: electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+Setup and hold are met at every corner: setup +8.0 ps at SS, hold +9.6 ps
+at FF (the figures line: ``setup_slack_ns=0.008026 hold_slack_ns=0.009647``,
+cell area 2,233.3 um2). The slack group failed only on the pending row,
+which now lists a miss that is gone. ``levels`` failed because this trial's
+tile was judged in the clone of the stopped cold run, not in this one;
+inside ``make signoff`` the tile's own runs come first in the same
+``build/``. Slew misses on 78 pins at SS (47 at TT, 37 at FF), all on the
+segments between the port column and the bay.
+
+The leakage-recovery ECO (``make leakage-top``) swapped 2,314 cells, 1,243
+of them from SLVT to RVT: SLVT 22.3% to 11.4% of cells, RVT 35.7% to 48.9%,
+leakage at TT 56.51 to 36.43 uW and at SS 413.75 to 285.66 uW for the top's
+own cells, setup at SS +8.03 to +5.20 ps.
+
+The own checks on this trial's views: four-state, scan shift (32 chains,
+27,564 flip-flops), utilization (62.76%) and Vt shares pass. Flat timing
+misses setup at SS in the functional mode by 44.9 ps (TNS -10.04 ns), met
+at TT (+80 ps) and FF (+126 ps) and in shift; hold met at every corner
+(+4 ps at FF). Its worst path is no longer ``stall``: it runs from the
+spine's ``pk_mask[17]`` into ``g_lane[6]``'s ``n3_shift[0]`` register, and
+spends 131 ps in ``place7287`` (a ``BUFx2_R`` driving 38 fF with 313 ps of
+slew) and 136 ps in the tile's first hold buffer behind that slew::
+
+     6   38.30  313.16  130.64 1371.85 ^ place7287/Y (BUFx2_ASAP7_75t_R)
+     1    0.57   24.06  136.18 1508.03 ^ g_lane[6].u_tile/hold2619/Y (BUFx2_ASAP7_75t_R)
+                                -44.89   slack (VIOLATED)
+
+``place7287`` is a ``BUFx2_L`` in the closed top; the leakage-recovery
+ECO, which judges slack in the top's own view, where the ``pk_shift`` class
+meets, took it to RVT. Why the two views differ on this path by more than
+the ECO's floor was not analysed in this run; the flat check after the
+closed top alone was not run either.
+
+Why the segments still miss slew
+--------------------------------
+
+The segments' spans were 197 to 212 um, but their wires were not. The
+worst, ``mantissa_rep_store_183_net`` (span 201 um, 3.34 kohm and 64 fF
+in the flow's SPEF), is routed from its repeater at y = 86.4 um down to an
+M6 track at y = 60.8 um, west along it for 195 um, and up again on M7 to
+its column end at y = 86.0 um: about 250 um of wire, 50 um of it a detour.
+Both its ends stand at the height of the spine (83.2 to 104.8 um), whose
+M6 is the most crowded on the die (``vpu_top_route.png``: the far lanes'
+wires all leave the column in the half of their row next to the spine).
+Among the segments' far-end pins, slew was over the limit on 10 of 97
+with a span under 200 um, 49 of 316 at 200 to 204 um and 18 of 95 over
+204 um: the span no longer predicts the miss, the route does.
+
+Records
+-------
+
+``runs/vpu_top_place.png`` and ``runs/vpu_top_place_timing.txt`` are from
+this trial's placement (``69c7aa2``), ``runs/vpu_top_route.png`` is its
+ECO database's M6 and M7 (``flow/gds_image.py`` with ``layers=60,70``).
+None of these figures comes from ``make signoff`` from an empty
+``build/``: the closing run is still to be made at ``69c7aa2`` or later.

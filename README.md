@@ -24,19 +24,22 @@ come from the ECO database. The top is **not signed off**. The same `make signof
 built it in 98 minutes, step for step as its tenth run
 ([runs/top_route_tenth.rst](runs/top_route_tenth.rst)): routed with 0
 markers, it passes DRC, LVS, IR, clocks, port skew, hold and the lock.
-Its latest sign-off, the twelfth run at commit `e75f45f` (a group level
-and 32 bands in the port column's stall and reset trees, the column clocked
-with the tiles, and the stall and reset chains at three times the spacing),
-misses setup at SS by 8.3 ps on 5 of 4,851 endpoints, all `stall` into a
-tile's pin (the eleventh run: -59.6 ps on 954), and slew on 73 pins (worst
-0.4088 ns, the far ends of the segments between the port column and the
-repeater bay). The flat timing across both levels misses by 39 ps on
-`stall` into the western tiles' register-file entry gates (the eleventh
-run: -114 ps into the column). Its leakage-recovery ECO had not finished
-when this was written
-([runs/top_route_twelfth.rst](runs/top_route_twelfth.rst)).
+Its latest sign-off, a trial of the thirteenth run at commit `69c7aa2`
+on the routed tile's views (the stall and reset chains built of six
+`INVx13` each, and the bay's repeaters at the height of their column end),
+meets setup and hold at every corner: setup +8.0 ps at SS (the twelfth
+run: -8.3 ps on 5 endpoints), hold +9.6 ps at FF. It misses slew on 78
+pins (worst 0.4144 ns), the far ends of segments between the port column
+and the repeater bay that the router detours off the spine's crowded M6.
+The flat timing across both levels, after both ECOs, misses by 44.9 ps at
+SS, now from the spine's `pk_mask` into a tile through a buffer that the
+leakage-recovery ECO took to RVT; it is met at TT and FF
+([runs/top_route_thirteenth.rst](runs/top_route_thirteenth.rst)). A
+`make signoff` from an empty `build/` at `1ebb3ba` signed off the
+tile again and was stopped in the top's detailed route: that commit's chain
+wires of twice the width break the kit's rule M6.W.3.
 
-![The routed top's M6 and M7: the mantissa wires leave the port column on the west edge over the tile rows and drop to their tile pairs](runs/vpu_top_route.png)
+![The routed top's M6 and M7 (trial at 69c7aa2): the mantissa wires leave the port column on the west edge over the tile rows, crowd the M6 next to the spine, and drop to their tile pairs](runs/vpu_top_route.png)
 
 ## Targets and measured results
 
@@ -47,7 +50,7 @@ when this was written
 | Mutants caught | 26 of 30, 14 of 20 in control | tile 30 of 30 and 18 of 20, top 28 of 30 and 20 of 20 | `signoff --only mutants` ([doc/verification.rst](doc/verification.rst)) |
 | Coverage | 90% of lines and branches | 100%, 100% | tile ECO's `signoff` |
 | Clock, tile | 1.176 ns at SS, 35 ps uncertainty, 5% OCV | setup +8.5 ps at SS, hold +3.6 ps at FF; after the leakage-recovery ECO +5.9 and +3.6 ps | [runs/tile_eco_second.rst](runs/tile_eco_second.rst), [runs/top_route_ninth.rst](runs/top_route_ninth.rst) |
-| Clock, top | the same | setup -8.3 ps at SS (5 endpoints), +106 ps at TT, +160 ps at FF; hold +8.1 ps at FF; port skew 34.6 ps of 58.8; flat across both levels after both ECOs: setup -39 ps at SS, +90 at TT, +144 at FF, hold +4 ps at FF | twelfth run at `e75f45f` and `967730f`, [runs/top_route_twelfth.rst](runs/top_route_twelfth.rst) |
+| Clock, top | the same | setup +8.0 ps at SS, hold +9.6 ps at FF (trial at `69c7aa2`; the twelfth run at `e75f45f`: -8.3 ps on 5 endpoints); flat across both levels after both ECOs: setup -44.9 ps at SS, +80 at TT, +126 at FF, hold +4 ps at FF | thirteenth run's trial, [runs/top_route_thirteenth.rst](runs/top_route_thirteenth.rst) |
 | Tile size | about 22,000 cells (plan's estimate) | 16,978 synthesized, 16,685 after the ECO, at 24 register-file entries | `flow/vt_report.py` on the signed-off tile |
 | Spine size | about 14,000 cells (plan's estimate) | 6,334 synthesized, 9,694 placed, port column included | [runs/sizing.rst](runs/sizing.rst) |
 | Tile utilization | 62% | 62.75% of the final placement | `make utilization`, tile ECO |
@@ -56,7 +59,7 @@ when this was written
 | Routing | no router marker, DRC or LVS error | tile 0 markers, DRC and LVS clean; top 0 markers (13 iterations), DRC and LVS clean | [runs/tile_eco_second.rst](runs/tile_eco_second.rst), [runs/top_route_tenth.rst](runs/top_route_tenth.rst) |
 | Global route | no overflow | tile 0; top 0 on the sixth, eighth, ninth and tenth runs (144 on the second, 131,173 on the fifth, before the router kept M6 whole over the tiles; 53,412 with a column 1.08 um wider) | [runs/top_route_tenth.rst](runs/top_route_tenth.rst), [runs/top_route_fifth.rst](runs/top_route_fifth.rst) |
 | Scan | full scan, chains by location | tile 4 chains of 404 to 406 flip-flops; top 32 chains of up to 863 through both levels, each through its two tile chains; the shift simulation passes on both final netlists | `checks/scan_shift` |
-| Vt mix after the recovery ECO | SLVT at most 25%, RVT at least 35% | tile 1.3% SLVT and 85.7% RVT of cells (14.5% and 66.9% before the ECO); top's own cells 22.5% and 41.4% (23.8% and 34.7% before) | `flow/vt_report.py` in `make leakage-tile` and `make leakage-top`, [doc/leakage.rst](doc/leakage.rst) |
+| Vt mix after the recovery ECO | SLVT at most 25%, RVT at least 35% | tile 1.3% SLVT and 85.7% RVT of cells (14.5% and 66.9% before the ECO); top's own cells 11.4% and 48.9% (22.3% and 35.7% before) on the trial at `69c7aa2` | `flow/vt_report.py` in `make leakage-tile` and `make leakage-top`, [doc/leakage.rst](doc/leakage.rst), [runs/top_route_thirteenth.rst](runs/top_route_thirteenth.rst) |
 | IR drop | 1% in the tile, 2% at the top | tile 0.14%; top VDD 1.28% and VSS 1.19%, bumps on a 43.2 um pitch | both levels' `signoff`, [runs/top_route_eighth.rst](runs/top_route_eighth.rst) |
 | Power | reported at the signed-off period | tile 5.85 mW on the workload at TT, 5.67 mW after the leakage-recovery ECO; top 107.7 mW, each tile counted at its own run's figure (tenth run); leakage of the slot at TT 616.8 uW before both ECOs, 236.4 uW after | the tile's signed-off runs, the top's tenth run and `make signoff` at `58d6e8f`, [doc/leakage.rst](doc/leakage.rst) |
 
@@ -71,8 +74,8 @@ a tile rebuilt from an empty `build/`; the top's from its sixth run at
 commit `5d6f00e`, its eighth at `39df157`, its ninth at `070b003`, its
 tenth at `a3f74b9` with the ECO fix of its record, its eleventh, the
 `make signoff` from an empty `build/` at `58d6e8f`, which gave both levels'
-closed figures again, and its twelfth at `967730f` and `e75f45f` (the top's
-timing), as each row names.
+closed figures again, its twelfth at `967730f` and `e75f45f`, and the
+trial of its thirteenth at `69c7aa2` (the top's timing), as each row names.
 
 ## Status
 
@@ -111,21 +114,20 @@ Closed:
   figures in `runs/signoff.csv`; the tile's views are written from it.
 
 Open, with every known miss and its figure in `signoff/pending`:
-- the top's setup at SS: -8.3 ps on the twelfth run (commit `e75f45f`),
-  `stall` into the tiles' pins on 5 endpoints: clocking the column with the
-  tiles moved the top's mean clock later, and the ECO cannot buffer the
-  chain; the flat timing misses by 39 ps on `stall` into the western tiles'
-  register-file entry gates ([runs/top_route_twelfth.rst](runs/top_route_twelfth.rst));
-- the top's slew: 73 pins, the far ends of the 512 segments between the
-  port column and the repeater bay (worst 0.4088 ns); wider spacing on those
-  segments did not fit global route, on M6 and M7 or on M6 alone;
-- the top's leakage-recovery ECO signs off with the same two misses; it
-  keeps every met endpoint met, and recovers 9% of the top's own leakage
-  where the tenth run's recovered 49%;
-- the release, which waits for a closed top;
-- a `make signoff` from a clean checkout that reaches the summary with
-  both levels passing: the one at `58d6e8f` ran from an empty `build/` to
-  the summary, with the tile passing and the top open on the misses above.
+- the top's slew: 78 pins on the trial at `69c7aa2`, the far ends of
+  segments between the port column and the repeater bay (worst 0.4144 ns);
+  the router detours the wires whose ends stand at the spine's height off
+  its crowded M6. Tried: the bay, three times the spacing, twice the width
+  (which the deck forbids), the repeaters at their column end's height
+  ([runs/top_route_thirteenth.rst](runs/top_route_thirteenth.rst));
+- the flat timing across both levels after both ECOs: -44.9 ps at SS on the
+  trial at `69c7aa2`, from the spine's `pk_mask` into a tile through a
+  buffer that the top's leakage-recovery ECO took to RVT;
+- the top's leakage-recovery ECO signs off with the same slew miss;
+- a `make signoff` from a clean checkout at `69c7aa2` or later: the top's
+  setup is met there only in a trial on the views of another clone's tile,
+  and the run at `1ebb3ba` was stopped (its chain broke M6.W.3);
+- the release, which waits for a closed top.
 
 ## Using the repository
 
