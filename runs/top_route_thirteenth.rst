@@ -226,9 +226,14 @@ slew) and 136 ps in the tile's first hold buffer behind that slew::
 
 ``place7287`` is a ``BUFx2_L`` in the closed top; the leakage-recovery
 ECO, which judges slack in the top's own view, where the ``pk_shift`` class
-meets, took it to RVT. Why the two views differ on this path by more than
-the ECO's floor was not analysed in this run; the flat check after the
-closed top alone was not run either.
+meets, took it to RVT. The same flat check (``checks/flat_timing.tcl`` at SS in
+the functional mode, run by hand) on the closed top's netlist and SPEF, with
+the tile after its ECO, gives -22.5 ps (TNS -1.68 ns): ``stall`` into the
+spine's loop gate (``u_spine.u_lsr.u_gate_loop/u_icg``) and ``pk_mask[35]``
+into ``g_lane[1]``'s ``n3_shift[3]`` (-21.6 ps). So the top's leakage
+ECO, whose floor is 5 ps of setup in the top's own view, costs about 22 ps
+across both levels on the loop class; why the two views differ on this
+path was not analysed in this run.
 
 Why the segments still miss slew
 --------------------------------
