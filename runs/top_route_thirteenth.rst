@@ -211,6 +211,16 @@ of them from SLVT to RVT: SLVT 22.3% to 11.4% of cells, RVT 35.7% to 48.9%,
 leakage at TT 56.51 to 36.43 uW and at SS 413.75 to 285.66 uW for the top's
 own cells, setup at SS +8.03 to +5.20 ps.
 
+Sign-off of the leakage-recovery ECO's database
+(``signoff/vpu_top_eco.toml``, with its ``[frozen]`` table from the closed
+top)::
+
+    SIGNOFF FAIL vpu_top_eco (not signed off): 27 passed; failed: slack, levels; open: electrical, record; not applicable: antenna, rebuilt, faults
+
+Setup +5.2 ps at SS and hold +9.6 ps at FF; the slack group failed only on
+its stale pending row, and ``levels`` as above. DRC, LVS, IR, clocks and
+``frozen`` passed at both configurations; slew misses on the same 78 pins.
+
 The own checks on this trial's views: four-state, scan shift (32 chains,
 27,564 flip-flops), utilization (62.76%) and Vt shares pass. Flat timing
 misses setup at SS in the functional mode by 44.9 ps (TNS -10.04 ns), met

@@ -123,7 +123,8 @@ Open, with every known miss and its figure in `signoff/pending`:
 - the flat timing across both levels after both ECOs: -44.9 ps at SS on the
   trial at `69c7aa2`, from the spine's `pk_mask` into a tile through a
   buffer that the top's leakage-recovery ECO took to RVT;
-- the top's leakage-recovery ECO signs off with the same slew miss;
+- the top's leakage-recovery ECO: its sign-off on the same trial meets
+  setup (+5.2 ps at SS) and hold, and misses the same slew;
 - a `make signoff` from a clean checkout at `69c7aa2` or later: the top's
   setup is met there only in a trial on the views of another clone's tile,
   and the run at `1ebb3ba` was stopped (its chain broke M6.W.3);
