@@ -95,6 +95,20 @@ final-tile: $(backend_tile)/final.done
 ECO_HOLD_MARGIN ?= 10
 ECO_SETUP_MARGIN ?= 10
 ECO_REPAIR ?= 1
+# The top's own setup margin. Flat timing across both levels needs about
+# 40 ps more than the top's own view on the paths into the tiles and from
+# the input ports: the tile's Liberty view carries no on-chip variation
+# (write_timing_model leaves set_timing_derate out), and flat timing counts
+# the tiles' registers into the mean clock arrival that the port budgets
+# start from. On the thirteenth run's trial the top's own view gave +16.4 ps
+# from pk_mask[35] into lane 1's pk_shift[3] and +9.8 ps from stall into the
+# spine's loop gate, and flat timing -21.6 and -22.5 ps
+# (runs/top_route_fourteenth.rst). At 45 ps the ECO's repair ended at
+# +21.3 ps in its own view on a trial whose route did not finish, so the
+# default stays at the tile's 10 ps until a whole trial has run.
+ECO_TOP_SETUP_MARGIN ?= $(ECO_SETUP_MARGIN)
+eco_setup_margin_vpu_tile = $(ECO_SETUP_MARGIN)
+eco_setup_margin_vpu_top = $(ECO_TOP_SETUP_MARGIN)
 # clock gates that the ECO clocks one buffer later (flow/eco_repair.tcl)
 ECO_LATE_GATES ?= u_vrf.g_entry*u_icg
 ECO_LATE_CELL ?= BUFx4_ASAP7_75t_R
@@ -112,7 +126,7 @@ define backend_eco
 	cp $(backend)/$(1)/results/asap7/$(1)/base/6_final.sdc $(backend)/$(1)/results/asap7/$(1)/eco/6_eco_input.sdc
 	cp $(backend)/$(1)/results/asap7/$(1)/base/6_final.spef $(backend)/$(1)/results/asap7/$(1)/eco/6_eco_input.spef
 	$(call backend_orfs,$(1),$(2)) FLOW_VARIANT=eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REPAIR=$(ECO_REPAIR) \
+		ECO_SETUP_MARGIN=$(eco_setup_margin_$(1)) ECO_REPAIR=$(ECO_REPAIR) \
 		ECO_LATE_GATES='$(3)' ECO_LATE_CELL=$(ECO_LATE_CELL) $(5) \
 		run RUN_SCRIPT=$(CURDIR)/$(4) RUN_LOG_NAME_STEM=6_eco
 	cp $(backend)/$(1)/results/asap7/$(1)/eco/6_1_fill.sdc $(backend)/$(1)/results/asap7/$(1)/eco/5_route.sdc
@@ -214,13 +228,23 @@ final-top: $(backend_top)/final.done
 # is clocked later at the top.
 ECO_TOP_LATE_GATES ?=
 ECO_HOLD_BUFFER_PERCENT ?= 40
+# The column's mantissa segments whose far end reads more slew than this
+# (ns, at SS on the routed parasitics) get a second repeater, this cell, in
+# the spine near halfway along (flow/vpu_top/mantissa_slew.tcl); empty, as
+# by default, gives none. At 0.29 ns (152 segments) the ECO's route stayed
+# at about 900 markers (runs/top_route_fourteenth.rst).
+ECO_MANTISSA_SLEW ?=
+ECO_MANTISSA_MID_CELL ?= BUFx12f_ASAP7_75t_L
+eco_top_settings = ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT) ECO_MANTISSA_SLEW=$(ECO_MANTISSA_SLEW) \
+	ECO_MANTISSA_MID_CELL=$(ECO_MANTISSA_MID_CELL)
 $(backend_top)/eco.sum: flow/eco_repair.tcl flow/vpu_top/eco_repair.tcl flow/vpu_top/repair_guard.tcl flow/route_trial.tcl \
-		flow/vpu_top/mantissa_layers.tcl flow/vpu_top/tile_obstructions.tcl FORCE | $(backend_top)/final.done
-	$(call checksum,$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_REPAIR) $(ECO_TOP_LATE_GATES) $(ECO_LATE_CELL) \
-		$(ECO_HOLD_BUFFER_PERCENT) $(mantissa_settings) $(top_grt_settings),$(backend_top)/final.done)
+		flow/vpu_top/mantissa_layers.tcl flow/vpu_top/mantissa_slew.tcl flow/vpu_top/tile_obstructions.tcl FORCE \
+		| $(backend_top)/final.done
+	$(call checksum,$(ECO_HOLD_MARGIN) $(ECO_TOP_SETUP_MARGIN) $(ECO_REPAIR) $(ECO_TOP_LATE_GATES) $(ECO_LATE_CELL) \
+		$(eco_top_settings) $(mantissa_settings) $(top_grt_settings),$(backend_top)/final.done)
 $(backend_top)/eco.done: $(backend_top)/eco.sum
 	$(call backend_eco,vpu_top,$(TOP_SDC),$(ECO_TOP_LATE_GATES),flow/vpu_top/eco_repair.tcl,\
-		ROUTE_ALLOW_CONGESTION=1 ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT) $(mantissa_settings) \
+		ROUTE_ALLOW_CONGESTION=1 $(eco_top_settings) $(mantissa_settings) \
 		$(top_grt_settings))
 	cp $< $@
 eco-top: $(backend_top)/eco.done

@@ -12,9 +12,19 @@ LEAKAGE_CORES ?= $(BACKEND_CORES)
 LEAKAGE_THRESHOLDS ?= 400 200 120 80 50 30 20 12
 LEAKAGE_SETUP_MARGIN ?= 5
 LEAKAGE_HOLD_MARGIN ?= 2
+# The slack that a swapped cell leaves on every path through it, where that
+# is more than the floor that the margin and the worst slack set. On the
+# thirteenth run's trial the 5 ps floor let a BUFx2 on pk_mask into lane 6
+# go from LVT to RVT, and flat timing then missed by 44.9 ps there; with
+# ECO_TOP_SETUP_MARGIN (flow/backend.mk) the top would keep its ECO's
+# margin so. 0 leaves the floor as it was.
+LEAKAGE_TOP_THROUGH_MARGIN ?= 0
+leakage_through_margin_vpu_tile = 0
+leakage_through_margin_vpu_top = $(LEAKAGE_TOP_THROUGH_MARGIN)
 
+# $(call leakage_settings,LEVEL)
 leakage_settings = LEAKAGE_THRESHOLDS='$(LEAKAGE_THRESHOLDS)' LEAKAGE_SETUP_MARGIN=$(LEAKAGE_SETUP_MARGIN) \
-	LEAKAGE_HOLD_MARGIN=$(LEAKAGE_HOLD_MARGIN)
+	LEAKAGE_HOLD_MARGIN=$(LEAKAGE_HOLD_MARGIN) LEAKAGE_THROUGH_MARGIN=$(leakage_through_margin_$(1))
 
 # $(call leakage_results,LEVEL) and $(call leakage_reports,LEVEL)
 leakage_results = $(backend)/$(1)/results/asap7/$(1)/leakage
@@ -35,7 +45,7 @@ leakage_orfs = TMPDIR=/tmp taskset -c $(LEAKAGE_CPUS) $(MAKE) --no-print-directo
 	DONT_USE_CELLS='$(dont_use)' $(views_blocks_$(1))
 
 # $(call leakage_run,LEVEL,MODE) runs flow/leakage_eco.tcl in one mode
-leakage_run = $(call leakage_orfs,$(1)) $(leakage_settings) LEAKAGE_MODE=$(2) \
+leakage_run = $(call leakage_orfs,$(1)) $(call leakage_settings,$(1)) LEAKAGE_MODE=$(2) \
 	LEAKAGE_SDC=$(CURDIR)/constraints/$(1)_$(2).sdc LEAKAGE_LIB_DIR=$(CURDIR)/$(call leakage_results,$(1))/lib \
 	run RUN_SCRIPT=$(CURDIR)/flow/leakage_eco.tcl RUN_LOG_NAME_STEM=6_leakage_$(2)
 
@@ -81,7 +91,7 @@ leakage_stamps := $(backend)/stamps
 
 $(leakage_stamps)/vpu_tile_leakage/leakage.sum: flow/leakage_eco.tcl flow/leakage.mk $(tile_flow) \
 		constraints/vpu_tile_func.sdc constraints/vpu_tile_shift.sdc FORCE
-	$(call checksum,$(dont_use) $(leakage_settings),$(call leakage_sources,vpu_tile))
+	$(call checksum,$(dont_use) $(call leakage_settings,vpu_tile),$(call leakage_sources,vpu_tile))
 $(leakage_stamps)/vpu_tile_leakage/leakage.done: $(leakage_stamps)/vpu_tile_leakage/leakage.sum
 	$(call leakage_stage,vpu_tile)
 	cp $< $@
@@ -91,7 +101,7 @@ leakage-tile: $(leakage_stamps)/vpu_tile_leakage/leakage.done
 # the top, against the tile's views
 $(leakage_stamps)/vpu_top_leakage/leakage.sum: flow/leakage_eco.tcl flow/leakage.mk $(top_flow) \
 		constraints/vpu_top_func.sdc constraints/vpu_top_shift.sdc FORCE
-	$(call checksum,$(dont_use) $(leakage_settings),$(call leakage_sources,vpu_top) \
+	$(call checksum,$(dont_use) $(call leakage_settings,vpu_top),$(call leakage_sources,vpu_top) \
 		$(foreach corner,$(views_corners),$(views_tile)/vpu_tile_$(corner).lib))
 $(leakage_stamps)/vpu_top_leakage/leakage.done: $(leakage_stamps)/vpu_top_leakage/leakage.sum
 	$(call leakage_stage,vpu_top)

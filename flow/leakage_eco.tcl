@@ -233,7 +233,9 @@ if {$mode eq "func"} {
     set setup_floor [expr {min($setup_floor, [dict get $slack setup])}]
     set hold_floor [expr {min($hold_floor, [dict get $slack hold])}]
   }
-  set cell_setup_floor [expr {max($setup_floor, 0)}]
+  # LEAKAGE_THROUGH_MARGIN raises the floor through a swapped cell, so that
+  # paths with more slack than the worst keep that margin (flow/leakage.mk).
+  set cell_setup_floor [expr {max($setup_floor, 0, $::env(LEAKAGE_THROUGH_MARGIN))}]
   set electrical_floor [electrical]
   utl::info FLW 1107 "Floors: setup [format %.2f $setup_floor] ps, hold [format %.2f $hold_floor] ps,\
     setup through a swapped cell [format %.2f $cell_setup_floor] ps; [violations max] endpoints miss setup and\

@@ -13,6 +13,9 @@ SIGNOFF_TILE_ECO_CONFIG ?= signoff/vpu_tile_eco.toml
 SIGNOFF_TOP_CONFIG ?= signoff/vpu_top.toml
 SIGNOFF_TOP_ECO_CONFIG ?= signoff/vpu_top_eco.toml
 SIGNOFF_ONLY ?=
+# SIGNOFF_RECORD=1 writes each whole run's figures to runs/signoff.csv
+# (signoff run --record), for the closing run from an empty build/.
+SIGNOFF_RECORD ?=
 
 # ECO stages, as make targets that run on a level's routed database ahead of
 # its views. The views then read VIEWS_TILE_RESULTS and VIEWS_TOP_RESULTS:
@@ -79,7 +82,7 @@ define signoff_run
 	@mkdir -p $(signoff_status); \
 	log=$(signoff_dir)/$(1)_signoff.log; \
 	taskset -c $(SIGNOFF_CPUS) signoff run $(2) -j $(SIGNOFF_JOBS) --out $(signoff_dir)/$(1) \
-		$(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) > $$log 2>&1; \
+		$(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY))$(if $(SIGNOFF_RECORD), --record) > $$log 2>&1; \
 	verdict=$$(grep '^SIGNOFF ' $$log | tail -n 1); \
 	case "$$verdict" in \
 		"SIGNOFF PASS"*) result=PASS ;; \

@@ -29,6 +29,7 @@ if {[info commands repair_timing_default] eq ""} {
 # With ENABLE_RESISTANCE_AWARE=1 its layer assignment is resistance-aware,
 # as the route stage's is (flow/backend.mk).
 source [file join $script_dir mantissa_layers.tcl]
+source [file join $script_dir mantissa_slew.tcl]
 source [file join $script_dir tile_obstructions.tcl]
 if {[info commands set_routing_layers_default] eq ""} {
   rename set_routing_layers set_routing_layers_default
@@ -48,6 +49,7 @@ if {[info commands set_routing_layers_default] eq ""} {
     global_route_eco {*}$args
     if {"-end_incremental" in $args} {
       mantissa_wires_type SIGNAL
+      mantissa_mid_type SIGNAL
       tiles_restore
     }
   }
@@ -79,17 +81,81 @@ if {[info commands repair_design_column] eq ""} {
   }
   rename detailed_placement detailed_placement_column
   proc detailed_placement {args} {
+    # the repair is over, and the timer still holds the routed parasitics
+    # of every wire it has not touched
+    if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR)} {
+      mantissa_mid_repeaters
+    }
     set block [ord::get_db_block]
     set restored 0
     dict for {name master} $::column_masters {
       set inst [$block findInst $name]
       if {$inst ne "NULL" && [[$inst getMaster] getWidth] != [$master getWidth]} {
+        # A resize keeps the cell's origin, so with its own width back it
+        # stands where it stood, and is held there through legalization.
         $inst swapMaster $master
+        $inst setPlacementStatus LOCKED
         incr restored
       }
     }
-    utl::info FLW 1045 "$restored cells of the port column back on their own width before legalization."
+    utl::info FLW 1045 "$restored cells of the port column back on their own width and place before legalization."
     detailed_placement_column {*}$args
+  }
+}
+# The detailed router may stop on a pin without an access point
+# (DRT-1231) on a net that the ECO left alone, once a later pass rips that
+# net up: at a 45 ps setup margin it stopped so on load_q[175]/SE in its
+# third pass on two trials (runs/top_route_fourteenth.rst). The stage then
+# destroys that net's wire as well, as the ECO's own nets had theirs, and
+# routes again, at most twice more. The pins come from the stage's log.
+if {[info commands detailed_route_once] eq ""} {
+  rename detailed_route detailed_route_once
+  proc detailed_route {args} {
+    set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+    set done {}
+    for {set attempt 0} {1} {incr attempt} {
+      if {![catch {detailed_route_once {*}$args} error]} {
+        return
+      }
+      if {$attempt >= 2 || ![string match *DRT-1231* $error]} {
+        error $error
+      }
+      # the log is written through a pipe
+      after 3000
+      if {![file exists $log]} {
+        utl::error FLW 1067 "No log $log to find the pins without access points in."
+      }
+      set in [open $log]
+      set text [read $in]
+      close $in
+      set block [ord::get_db_block]
+      set destroyed 0
+      foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        if {[dict exists $done $pin]} {
+          continue
+        }
+        dict set done $pin 1
+        set slash [string last / $pin]
+        set inst_name [string range $pin 0 [expr {$slash - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+          set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+          utl::error FLW 1068 "DRT-1231 names $pin, which is no pin of the design."
+        }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr destroyed
+        }
+      }
+      if {$destroyed == 0} {
+        error $error
+      }
+      utl::warn FLW 1069 "Detailed route stopped on a pin without an access point; $destroyed more nets lose their\
+        wires, and the router runs again."
+    }
   }
 }
 source [file join $script_dir .. eco_repair.tcl]
