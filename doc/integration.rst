@@ -569,7 +569,16 @@ netlists and SPEF are never committed, so each delivery rebuilds them.
      - copied from ``constraints/``
 
 The Liberty views leave the driving cell out because ``write_timing_model``
-would otherwise count it into every arc. The SDC views source
+would otherwise count it into every arc. They carry no on-chip variation
+either: ``write_timing_model`` leaves ``set_timing_derate`` out of the
+arcs it writes (OpenROAD issue 4359), and its setup and hold checks are
+scalars, taken with no transition at the pin. A timer that reads the
+tile's view with a 5% derate derates its clock-to-output arcs as cell
+delays, but not its checks: at SS the tile's view gave ``pk_shift[3]`` a
+setup check 38 ps smaller than the tile's netlist gives it flat
+(``runs/top_route_fourteenth.rst``). Paths into the tiles are therefore
+judged by the project's flat timing, which misses at SS on the release
+run (-45 ps). The SDC views source
 ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so a timer that reads them
 needs that file or an explicit reference pin in its place.
 
@@ -589,53 +598,47 @@ handed-off files are never edited.
 The tile's views in ``build/views/vpu_tile`` come from its leakage-recovery
 ECO, signed off with ``signoff/vpu_tile_eco.toml`` (``runs/top_route_ninth.rst``),
 and the top is built against them from its floorplan on. The top's views come
-from its own leakage-recovery ECO once a run reaches it.
+from its own leakage-recovery ECO.
 
 What was checked
 ----------------
 
-.. list-table:: Checks on the delivered levels
+.. list-table:: Checks on the delivered levels, ``make signoff`` from an empty ``build/`` at ``86def55`` (``runs/top_route_fourteenth.rst``)
    :header-rows: 1
 
    * - Check
      - Tile
-     - Top (sixth run)
-     - Record
-   * - whole ``signoff`` run
-     - SIGNOFF PASS, 26 checks
-     - not signed off: setup at SS and slew open, 24 checks passed
-     - ``runs/tile_eco_second.rst``, ``runs/top_route_sixth.rst``
+     - Top
+   * - whole ``signoff`` run, closed database
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF OPEN, 28 checks passed, slew open
+   * - whole ``signoff`` run, leakage-recovery ECO
+     - SIGNOFF PASS, 29 checks
+     - the closing run's outcome in its record
    * - DRC and LVS, the top's GDS with the tile's merged
      - clean
      - clean
-     - the same
-   * - setup at SS, hold at FF
+   * - setup at SS, hold at FF (closed)
      - +8.5 ps, +3.6 ps
-     - -54.4 ps, +9.8 ps
-     - the same
+     - +8.0 ps, +9.6 ps
    * - slew, 0.32 ns at SS
      - met
-     - 350 pins over, 348 of them far ends of mantissa wires
-     - the same
+     - 78 pins over, all far ends of the column's mantissa segments
    * - static IR drop
      - 0.14%
-     - VDD 1.97%, VSS 1.80%
-     - ``runs/tile_eco_first.rst``, ``runs/top_route_sixth.rst``
-   * - flat timing across both levels
+     - 1.20%
+   * - flat timing across both levels, after both ECOs
      -
-     - setup -124 ps at SS, hold met at every corner
-     - ``runs/top_route_sixth.rst``
+     - setup -45 ps at SS, +80 ps at TT, +126 ps at FF; hold met at every
+       corner
    * - scan shift through every chain
      - 4 chains
      - 32 chains, 27,564 flip-flops
-     - ``runs/top_route_sixth.rst``
 
 The following was not checked:
 
-- the top of the current floorplan through a whole sign-off that passes
-  (``runs/top_route_eighth.rst``, ``runs/top_route_ninth.rst``);
-- the top's leakage-recovery ECO, its Vt mix and its leakage, which have
-  not run (the tile's are in *Bokhtar-VPU leakage recovery*);
+- the top through a whole sign-off that passes: it misses slew on 78
+  pins (``runs/top_route_fourteenth.rst``);
 - the floorplan check on the top with the repeater bay;
 - the top's views in any SoC, and the clock-tree arcs of its Liberty views;
 - current density at the source points and in the mesh, which sign-off

@@ -80,57 +80,55 @@ the flow, resized 819 cells for 16% less leakage at TT, against 68% here.
 
 The top's leakage-recovery ECO (``make leakage-top``) runs the same script
 on the top's closed database, with the tiles' views after their own ECO
-at each corner. The top has not closed: its closed database misses setup
-at SS by 59.6 ps on 954 endpoints (``runs/top_route_tenth.rst``,
-``runs/top_route_eleventh.rst``). On the tenth run the script still let
-every cell use slack down to that worst: it reached 33.43 uW at TT (SLVT
-7.1%, RVT 51.5%), but 218 more endpoints missed setup and one output path
-that met (``scan_out[0]``) missed by 9.7 ps. With the rule above, the ECO
-inside ``make signoff`` at commit ``58d6e8f`` kept every met endpoint met
-and recovered far less, since a swap that leaves an endpoint a fraction of
-a picosecond below zero takes back half of its pass:
+at each corner. On the tenth run, whose closed top missed setup, the
+script let every cell use slack down to that worst, and an output path
+that met came to miss by 9.7 ps; since then, where the start misses, no
+endpoint that met may come to miss (``runs/top_route_tenth.rst``). The
+closed top of the closing run meets setup, so its floors are the margins
+(5 ps of setup, 2 ps of hold), as the tile's are:
 
-.. list-table:: Slot top, its own cells, ``make leakage-top`` inside ``make signoff`` at commit ``58d6e8f``
+.. list-table:: Slot top, its own cells, ``make leakage-top`` inside ``make signoff`` at commit ``86def55``
    :header-rows: 1
 
    * - Figure
      - Closed top
      - After the ECO
    * - leakage at TT
-     - 65.77 uW
-     - 59.91 uW
+     - 56.51 uW
+     - 36.43 uW
    * - leakage at SS
-     - 468.06 uW
-     - 424.01 uW
+     - 413.75 uW
+     - 285.79 uW
    * - SLVT, by count and by area
-     - 3,543 (23.8%), 402.9 um2 (17.7%)
-     - 3,346 (22.5%), 378.0 um2 (16.6%)
+     - 3,289 (22.3%), 347.0 um2 (15.5%)
+     - 1,680 (11.4%), 178.7 um2 (8.0%)
    * - LVT
-     - 6,168 (41.5%), 1,217.9 um2 (53.4%)
-     - 5,378 (36.1%), 1,120.2 um2 (49.1%)
+     - 6,186 (42.0%), 1,218.7 um2 (54.6%)
+     - 5,847 (39.7%), 1,183.0 um2 (53.0%)
    * - RVT
-     - 5,169 (34.7%), 659.9 um2 (28.9%)
-     - 6,156 (41.4%), 782.4 um2 (34.3%)
+     - 5,264 (35.7%), 667.6 um2 (29.9%)
+     - 7,212 (48.9%), 871.6 um2 (39.0%)
    * - worst setup at SS, TT, FF (functional)
-     - -59.57, +53.42, +108.79 ps
-     - -59.32, +53.68, +109.10 ps
+     - +8.03, +106.14, +141.50 ps
+     - +5.20, +98.39, +140.77 ps
    * - worst hold at SS, TT, FF
-     - +30.26, +17.87, +9.42 ps
-     - +30.23, +17.87, +9.42 ps
-   * - endpoints missing setup, hold
-     - 954, 0
-     - at most 954 and 0 (the script's final check)
+     - +12.48, +14.76, +9.65 ps
+     - +12.48, +14.76, +9.65 ps
 
-1,089 cells were swapped (95 of them from SLVT to RVT) and 4,177 swaps
-taken back; 1,918 cells on clock nets were held. The Vt mix holds the
-specification's shares at the top (SLVT at most 25%, RVT at least 35%) by
-the project's own check on the ECO database (``make vt-shares``), but the
-closed top's RVT share, 34.7%, was below it. Once the top meets setup at
-the start, its floors are the margins, as the tile's are.
+2,314 cells were swapped (1,243 of them from SLVT to RVT) and 5,386 swaps
+taken back; 1,962 cells on clock nets were held. The Vt mix holds the
+specification's shares at the top by the project's own check on the ECO
+database (``make vt-shares``). The ECO took 78 slew misses from the closed
+top and added none. Flat timing across both levels, which the ECO's own
+timing does not see, lost 22 ps at SS through one of its swaps (a
+``BUFx2`` on ``pk_mask[17]`` into lane 6, LVT to RVT), from -22.5 ps to
+-44.9 ps on the same flow's trial (``runs/top_route_fourteenth.rst``).
 
 With its sixteen tiles, each counted once at its own figure, the slot
-leaks 616.8 uW at TT before both ECOs (16 x 34.44 + 65.77) and 236.4 uW
-after (16 x 11.03 + 59.91); at SS 4.44 mW before and 2.11 mW after.
+leaks 607.6 uW at TT before both ECOs (16 x 34.44 + 56.51) and 212.9 uW
+after (16 x 11.03 + 36.43); at SS 4.39 mW before and 1.97 mW after
+(16 x 248.46 + 413.75 and 16 x 105.39 + 285.79 uW), all from the closing
+run at ``86def55``.
 
 Sixteen tiles at 11.03 uW each are 176.5 uW at TT and, at 105.39 uW, 1.69 mW
 at SS, before the top's own cells.

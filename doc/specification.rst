@@ -628,6 +628,15 @@ buffers. The bay widens the die by 3.24 um. The column's rows are narrower than 
 which the stock tap script skips, so the project's own script places their
 taps.
 
+Routed, the column's segments still reach 0.414 ns at their far ends, 78
+of them over the limit (the run of ``make signoff`` at ``86def55``,
+``runs/top_route_fourteenth.rst``): 200 um of M6 varies little in
+resistance, but a segment between neighbours at the minimum spacing
+carries up to 64 fF where a freer one carries 42 fF. A wider spacing on
+the slowest segments and a second ``BUFx12f`` in the spine for them
+(``flow/vpu_top/mantissa_slew.tcl``, off by default) were tried in the
+top's ECO; neither routed to the end on a trial, and the miss stays open.
+
 ``ld_data`` and ``st_data`` pins are on the west edge, split between the
 upper and lower halves by the row of their lane, with the exponents and the
 valid bits at the spine's height. ``op_valid``, ``op_data``, ``stall``,

@@ -420,6 +420,46 @@ area the standard-cell area in um2 without taps and fill.
      - 0
      - 2,233
      - ``top_route_thirteenth.rst``
+   * - tile, fourteenth run: ``make signoff`` from an empty ``build/`` at ``86def55`` (the closing run of release 1.0)
+     - tile
+     - sign-off, leakage-recovery ECO (SIGNOFF PASS at both configurations)
+     - +0.006
+     - 0
+     - 0.004
+     - 0
+     - 0
+     - 2,284
+     - ``top_route_fourteenth.rst``
+   * - top, fourteenth run: ``make signoff`` from an empty ``build/`` at ``86def55`` (the closing run of release 1.0)
+     - top
+     - sign-off, closed top (SIGNOFF OPEN: slew)
+     - +0.008
+     - 0
+     - 0.010
+     - 0
+     - 0
+     - 2,233
+     - ``top_route_fourteenth.rst``
+   * - top, fourteenth trial: twice the spacing on the 194 slowest column segments in the ECO (stopped)
+     - top
+     - ECO, detailed route, stopped in its first pass
+     -
+     -
+     -
+     -
+     - 19,160 (half of the first pass)
+     -
+     - ``top_route_fourteenth.rst``
+   * - top, fourteenth trials: a second repeater in the spine for the slowest column segments, 45 ps setup margin (three trials, stopped)
+     - top
+     - ECO, detailed route, stopped
+     - +0.021 (the ECO's own view)
+     -
+     - 0.010
+     -
+     - 876 (11th pass)
+     -
+     - ``top_route_fourteenth.rst``
 
 Records that decided something without a layout: ``sizing.rst`` (cell
 counts and the register-file depth) and ``bench.rst`` (throughput window and
