@@ -308,5 +308,7 @@ configuration, in the closing run's ``build/``, each with its own
 
 - ``signoff/vpu_tile_eco.toml --release``: ``SIGNOFF PASS vpu_tile_eco: 29
   passed; not applicable: macros, antenna, rebuilt, levels, faults``.
-- ``signoff/vpu_top_eco.toml --release``: still running when this record
-  was written; with slew open on 78 pins, the release bars cannot pass.
+- ``signoff/vpu_top_eco.toml --release``: ``SIGNOFF FAIL vpu_top_eco (not
+  signed off): 29 passed; failed: electrical, record; not applicable:
+  antenna, rebuilt, faults``. Under the release bars the pending rows do
+  not hold: the 78 slew misses and the missing record row fail.
