@@ -8,11 +8,9 @@ set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # Scan enable
-if {[info exists ::SIGNOFF_MODE]} {
-    # Sign-off holds scan_en low, so only functional paths are judged in this mode. The flow
-    # leaves it free, so that its hold repair also covers the shift paths into the scan inputs.
-    set_case_analysis 0 [get_ports scan_en]
-}
+# Held low, so this mode times functional paths only; the shift mode has its own file. Flow
+# stages that repair hold on the shift paths too release it in their own scripts.
+set_case_analysis 0 [get_ports scan_en]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -41,6 +39,8 @@ set_input_delay {*}$outside -max 850 [get_ports {acc_shift opd_shift acc_keep op
 set_input_delay {*}$outside -min 0 [get_ports {acc_shift opd_shift acc_keep opd_add}]
 set_output_delay {*}$outside -max 500 [get_ports loop_mask]
 set_output_delay {*}$outside -min 0 [get_ports loop_mask]
+set_output_delay {*}$outside -max 500 [get_ports opd_zero]
+set_output_delay {*}$outside -min 0 [get_ports opd_zero]
 
 # Packing (N1 out, N2 in)
 set_output_delay {*}$outside -max 500 [get_ports {pk_mask pk_nz}]

@@ -19,6 +19,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_FAST_LIBS)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_REPEATABLE_BUILD = 1
 export SYNTH_CANONICALIZE_TCL = $(asap7_dir)/synth_keep.tcl
+# scan_en free from the flow's first SDC on (release_scan_en.tcl)
+export POST_SYNTH_TCL = $(asap7_dir)/release_scan_en.tcl
 
 # The stock FAx1/HAxp5 adder map and ABC inside synth give slow arithmetic
 # at this size, so both are off and ABC maps once, for delay.

@@ -10,6 +10,8 @@ if {[info exists ::env(DIRECT_CLOCK_GATES)]} {
 # stage, so the path comes in BACKEND_SDC.
 set ::clock_tree_built 1
 source $::env(BACKEND_SDC)
+# released as in every flow stage (release_scan_en.tcl)
+unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

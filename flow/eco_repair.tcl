@@ -98,6 +98,8 @@ if {$::env(ECO_REPAIR)} {
   }
   set ::clock_tree_built 1
   source $::env(BACKEND_SDC)
+  # released as in every flow stage (release_scan_en.tcl)
+  unset_case_analysis [get_ports scan_en]
   set_propagated_clock [all_clocks]
   repair_design -verbose
   # Setup is repaired with scan_en held low, as sign-off times the

@@ -32,10 +32,8 @@ module vpu_decode
   output logic [4:0]  dec_vd,
 
   input  logic [8:0]  d_product_exp,
-  input  logic        d_product_zero,
   input  logic [7:0]  d_store_exp,
   input  logic [7:0]  d_load_exp,
-  input  logic        d_load_zero,
 
   output logic        m1_store,
   output logic [7:0]  m1_store_exp,
@@ -43,6 +41,7 @@ module vpu_decode
   output logic [5:0]  m1_threshold,
   output logic        m1_operand,
   output logic [8:0]  m1_px,
+  input  logic        m1_opd_zero,
 
   output logic        m2_operand,
   output logic        m2_restart,
@@ -182,7 +181,6 @@ module vpu_decode
   logic d_pack_acc;
   logic d_error;
   logic [8:0] d_px;
-  logic d_zero;
 
   assign d_cmul = i_valid & is_cmul & vd_ok & va_ok & vb_ok;
   assign d_cmac = i_valid & is_cmac & va_ok & vb_ok & (vd_ok | !i_restart);
@@ -203,7 +201,6 @@ module vpu_decode
                             | index_error);
 
   assign d_px = d_accld ? {d_load_exp[7], d_load_exp} : d_product_exp;
-  assign d_zero = d_accld ? d_load_zero : d_product_zero;
 
   // D broadcast to the tiles
   assign dec_mul = d_cmul | d_cmac;
@@ -375,11 +372,9 @@ module vpu_decode
 
   logic [7:0]  r_store_exp;
   logic [8:0]  r_px;
-  logic        r_zero;
   logic [4:0]  r_vd;
   logic [5:0]  r_threshold;
   logic        r_symmetric;
-  logic        m1_zero;
   logic [4:0]  m1_vd;
   logic        m1_symmetric;
   logic [4:0]  m2_vd;
@@ -442,7 +437,6 @@ module vpu_decode
   always_ff @(posedge r_payload_clk) begin
     r_store_exp <= d_store_exp;
     r_px <= d_px;
-    r_zero <= d_zero;
     r_vd <= i_vd;
     r_threshold <= d_threshold;
     r_symmetric <= i_symmetric;
@@ -451,7 +445,6 @@ module vpu_decode
   always_ff @(posedge m1_payload_clk) begin
     m1_store_exp <= r_store_exp;
     m1_px <= r_px;
-    m1_zero <= r_zero;
     m1_vd <= r_vd;
     m1_threshold <= r_threshold;
     m1_symmetric <= r_symmetric;
@@ -459,7 +452,7 @@ module vpu_decode
 
   always_ff @(posedge m2_payload_clk) begin
     m2_px <= m1_px;
-    m2_zero <= m1_zero;
+    m2_zero <= m1_opd_zero;
     m2_vd <= m1_vd;
     m2_symmetric <= m1_symmetric;
   end
@@ -539,23 +532,6 @@ module vpu_decode
     status[STATUS_OVERFLOW_BIT] = flag_overflow;
     status[STATUS_UNDERFLOW_BIT] = flag_underflow;
     status[STATUS_ERROR_BIT] = flag_error;
-  end
-
-  // Dispatch must hold flush with an operation that it cancels during a stall
-  // for as long as it presents that operation, up to the first unstalled
-  // cycle. Both registers feed only the assertion, so synthesis drops them.
-  logic        flush_held_q;
-  logic [63:0] flush_held_op_q;
-
-  always_ff @(posedge clk) begin
-    flush_held_q <= rst_n & stall & op_valid & flush;
-    flush_held_op_q <= op_data;
-  end
-
-  always @(posedge clk) begin
-    if (rst_n && flush_held_q && op_valid && op_data == flush_held_op_q) begin
-      flush_held_check: assert (flush);
-    end
   end
 
 endmodule

@@ -18,9 +18,7 @@ module vpu_exp
   input  logic        d_load,
   input  logic [4:0]  d_vl,
   input  logic [7:0]  d_load_exp,
-  input  logic        d_load_zero,
   output logic [8:0]  d_product_exp,
-  output logic        d_product_zero,
   output logic [7:0]  d_store_exp,
 
   input  logic        m1_operand,
@@ -73,16 +71,13 @@ module vpu_exp
 
   // Exponent file
   logic [7:0] result_exp;
-  logic       result_zero;
   logic [7:0] entry_exp [VRF_ENTRIES];
-  logic       entry_zero [VRF_ENTRIES];
 
   for (genvar entry = 0; entry < VRF_ENTRIES; entry++) begin : g_entry
     logic       load_hit;
     logic       result_hit;
     logic       entry_clk;
     logic [7:0] stored_exp;
-    logic       stored_zero;
 
     assign load_hit = d_load & (d_vl == 5'(entry));
     assign result_hit = n2_pack & (n2_vd == 5'(entry));
@@ -97,42 +92,28 @@ module vpu_exp
     // The load is six operations younger than the result it meets here, so it
     // wins.
     always_ff @(posedge entry_clk) begin
-      if (load_hit) begin
-        stored_exp <= d_load_exp;
-        stored_zero <= d_load_zero;
-      end else begin
-        stored_exp <= result_exp;
-        stored_zero <= result_zero;
-      end
+      stored_exp <= load_hit ? d_load_exp : result_exp;
     end
 
     assign entry_exp[entry] = stored_exp;
-    assign entry_zero[entry] = stored_zero;
   end
 
   // D reads
   logic [7:0] a_exp;
   logic [7:0] b_exp;
-  logic       a_zero;
-  logic       b_zero;
 
   always_comb begin
     a_exp = 8'd0;
     b_exp = 8'd0;
     d_store_exp = 8'd0;
-    a_zero = 1'b0;
-    b_zero = 1'b0;
     for (int entry = 0; entry < VRF_ENTRIES; entry++) begin
       a_exp = a_exp | (entry_exp[entry] & {8{d_va == 5'(entry)}});
       b_exp = b_exp | (entry_exp[entry] & {8{d_vb == 5'(entry)}});
       d_store_exp = d_store_exp | (entry_exp[entry] & {8{d_vs == 5'(entry)}});
-      a_zero = a_zero | (entry_zero[entry] & (d_va == 5'(entry)));
-      b_zero = b_zero | (entry_zero[entry] & (d_vb == 5'(entry)));
     end
   end
 
   assign d_product_exp = {a_exp[7], a_exp} + {b_exp[7], b_exp};
-  assign d_product_zero = a_zero | b_zero;
 
   // Loop state
   logic [11:0] e_q;
@@ -378,7 +359,6 @@ module vpu_exp
     end
   end
 
-  assign result_zero = !pk_nz;
   assign pk_shift = underflow ? n2_underflow_shift : {1'b0, width} - 7'd16;
   assign pk_ovf = n2_pack & overflow;
   assign n2_overflow = n2_pack & overflow;

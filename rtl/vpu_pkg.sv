@@ -1,7 +1,8 @@
 package vpu_pkg;
 
-  // register file depth, shared by the lane slices and the exponent file
-  parameter int VRF_ENTRIES = 24;
+  // register file depth, shared by the lane slices and the exponent file:
+  // the sixteen entries of the lane's register-file slice
+  parameter int VRF_ENTRIES = 16;
 
   parameter int LANES = 16;
   parameter int REG_INDEX_WIDTH = 5;

@@ -13,7 +13,6 @@ module vpu_port
   input  logic [519:0]        ld_data,
   output logic [LANES*32-1:0] ld_mant,
   output logic [7:0]          d_load_exp,
-  output logic                d_load_zero,
 
   input  logic [LANES*32-1:0] st_mant,
   input  logic                m1_store,
@@ -51,7 +50,6 @@ module vpu_port
 
   assign ld_mant = load_q[LANES*32-1:0];
   assign d_load_exp = load_q[519:512];
-  assign d_load_zero = load_q[511:0] == 512'd0;
 
   // Store register, written by a store in M1 in an unstalled cycle out of
   // reset. A store in M1 during reset is dropped and leaves st_data as it

@@ -43,15 +43,14 @@ module vpu_spine
   input  logic [LANES*40-1:0] pk_mask_lanes,
   input  logic [LANES-1:0]    pk_nz_lanes,
   input  logic [LANES*32-1:0] st_mant_lanes,
-  input  logic [LANES-1:0]    pk_sat_lanes
+  input  logic [LANES-1:0]    pk_sat_lanes,
+  input  logic [LANES-1:0]    opd_zero_lanes
 );
 
   logic        reset_q;
   logic [8:0]  d_product_exp;
-  logic        d_product_zero;
   logic [7:0]  d_store_exp;
   logic [7:0]  d_load_exp;
-  logic        d_load_zero;
   logic        m1_store;
   logic [7:0]  m1_store_exp;
   logic        m1_cfg;
@@ -62,6 +61,7 @@ module vpu_spine
   logic        m2_restart;
   logic [8:0]  m2_px;
   logic        m2_zero;
+  logic        m1_opd_zero;
   logic        n1_pack;
   logic [11:0] n1_ev;
   logic        n2_pack;
@@ -104,16 +104,15 @@ module vpu_spine
     .dec_pack_acc  (dec_pack_acc),
     .dec_vd        (dec_vd),
     .d_product_exp (d_product_exp),
-    .d_product_zero(d_product_zero),
     .d_store_exp   (d_store_exp),
     .d_load_exp    (d_load_exp),
-    .d_load_zero   (d_load_zero),
     .m1_store      (m1_store),
     .m1_store_exp  (m1_store_exp),
     .m1_cfg        (m1_cfg),
     .m1_threshold  (m1_threshold),
     .m1_operand    (m1_operand),
     .m1_px         (m1_px),
+    .m1_opd_zero   (m1_opd_zero),
     .m2_operand    (m2_operand),
     .m2_restart    (m2_restart),
     .m2_px         (m2_px),
@@ -144,9 +143,7 @@ module vpu_spine
     .d_load        (dec_load),
     .d_vl          (dec_vl),
     .d_load_exp    (d_load_exp),
-    .d_load_zero   (d_load_zero),
     .d_product_exp (d_product_exp),
-    .d_product_zero(d_product_zero),
     .d_store_exp   (d_store_exp),
     .m1_operand    (m1_operand),
     .m1_px         (m1_px),
@@ -173,6 +170,11 @@ module vpu_spine
     .n2_overflow   (n2_overflow),
     .n2_underflow  (n2_underflow)
   );
+
+  // An operand is zero when it is zero in every lane. Each tile registers its
+  // own lane's answer at the end of R, and the decoder registers the AND of
+  // all sixteen at the end of M1, so the A decision in M2 has it.
+  assign m1_opd_zero = &opd_zero_lanes;
 
   vpu_lsr u_lsr (
     .clk            (clk),
@@ -213,7 +215,6 @@ module vpu_spine
     .ld_data     (ld_data),
     .ld_mant     (ld_mant),
     .d_load_exp  (d_load_exp),
-    .d_load_zero (d_load_zero),
     .st_mant     (st_mant_lanes),
     .m1_store    (m1_store),
     .m1_store_exp(m1_store_exp),

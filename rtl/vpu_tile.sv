@@ -39,6 +39,7 @@ module vpu_tile (
   output logic        pk_nz,
   output logic [31:0] st_mant,
   output logic        pk_sat,
+  output logic        opd_zero,
   output logic [3:0]  scan_out
 );
 
@@ -138,6 +139,18 @@ module vpu_tile (
     r_ld_mant <= ld_mant;
   end
 
+  // Reset release of held writes. A cycle that is stalled holds the R-stage
+  // load and the N3 result, whose exponents were written in the last
+  // unstalled cycle. When a reset begins behind such a cycle, its first cycle
+  // completes those mantissa writes, so every register holds one write
+  // whole. This register runs on the free clock, since the held state is
+  // exactly what a stall freezes.
+  logic stalled_q;
+
+  always_ff @(posedge clk) begin
+    stalled_q <= stall & !reset;
+  end
+
   // R: register file
   logic [31:0] va_data;
   logic [31:0] vb_data;
@@ -149,6 +162,7 @@ module vpu_tile (
     .clk         (clk),
     .reset       (reset),
     .stall       (stall),
+    .release_held(stalled_q),
     .scan_en     (scan_en),
     .va_index    (r_va),
     .vb_index    (r_vb),
@@ -166,7 +180,10 @@ module vpu_tile (
 
   // R to M1: multiplier operands
   // ACCLD runs the loaded vector through the multiplier as a times 1 + j0,
-  // which gives each mantissa sign-extended in the product register.
+  // which gives each mantissa sign-extended in the product register. The
+  // lane's product is zero exactly when one of its factors is zero, since
+  // a complex product has no other zero and conjugation and negation keep
+  // zero, so opd_zero tells the spine in M1 whether this lane adds nothing.
   logic [31:0] m1_a;
   logic [31:0] m1_b;
   logic        m1_conj;
@@ -186,6 +203,7 @@ module vpu_tile (
   always_ff @(posedge operand_clk) begin
     m1_a <= r_accld ? r_ld_mant : va_data;
     m1_b <= r_accld ? 32'd1 : vb_data;
+    opd_zero <= r_accld ? (r_ld_mant == 32'd0) : ((va_data == 32'd0) | (vb_data == 32'd0));
     m1_conj <= r_conj & !r_accld;
     m1_neg <= r_neg & !r_accld;
   end

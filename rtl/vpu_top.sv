@@ -45,6 +45,7 @@ module vpu_top
   logic [LANES-1:0]    pk_nz_lanes;
   logic [LANES*32-1:0] st_mant_lanes;
   logic [LANES-1:0]    pk_sat_lanes;
+  logic [LANES-1:0]    opd_zero_lanes;
 
   vpu_spine u_spine (
     .clk            (clk),
@@ -85,7 +86,8 @@ module vpu_top
     .pk_mask_lanes  (pk_mask_lanes),
     .pk_nz_lanes    (pk_nz_lanes),
     .st_mant_lanes  (st_mant_lanes),
-    .pk_sat_lanes   (pk_sat_lanes)
+    .pk_sat_lanes   (pk_sat_lanes),
+    .opd_zero_lanes (opd_zero_lanes)
   );
 
   // Tile k takes its chains from scan_in[2k] and scan_in[2k+1], two chains on
@@ -124,6 +126,7 @@ module vpu_top
       .pk_nz       (pk_nz_lanes[lane]),
       .st_mant     (st_mant_lanes[lane*32 +: 32]),
       .pk_sat      (pk_sat_lanes[lane]),
+      .opd_zero    (opd_zero_lanes[lane]),
       /* verilator lint_off PINCONNECTEMPTY */
       .scan_out    ()
       /* verilator lint_on PINCONNECTEMPTY */

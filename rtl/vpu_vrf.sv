@@ -5,6 +5,7 @@ module vpu_vrf (
   input  logic        clk,
   input  logic        reset,
   input  logic        stall,
+  input  logic        release_held,
   input  logic        scan_en,
   input  logic [4:0]  va_index,
   input  logic [4:0]  vb_index,
@@ -31,15 +32,13 @@ module vpu_vrf (
   for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
     logic load_hit;
     logic result_hit;
-    logic write;
     logic write_enable;
     logic entry_clk;
     logic [31:0] stored;
 
     assign load_hit = load_write & (load_index == INDEX_WIDTH'(index));
     assign result_hit = result_write & (result_index == INDEX_WIDTH'(index));
-    assign write = !reset & (load_hit | result_hit);
-    assign write_enable = write & !stall;
+    assign write_enable = (load_hit | result_hit) & (reset ? release_held : !stall);
 
     vpu_clock_gate u_entry_gate (
       .clk      (clk),

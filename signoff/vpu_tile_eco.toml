@@ -52,9 +52,9 @@ name = "reset"
 modes = ["func"]
 input_ns = [0.0, 0.700]
 
-# Masks to the spine's reduction, combinational from the tile's registers
+# Masks and the operand's zero to the spine's reduction, from the tile's registers
 [[timing.port]]
-name = ["loop_mask", "pk_mask", "pk_nz"]
+name = ["loop_mask", "pk_mask", "pk_nz", "opd_zero"]
 modes = ["func"]
 output_ns = [0.0, 0.500]
 

@@ -108,7 +108,6 @@ sources.VSS = [
     ["M9", 242.032, 1.92], ["M9", 242.032, 7.92], ["M9", 242.032, 13.92],
     ["M9", 285.232, 1.92], ["M9", 285.232, 7.92], ["M9", 285.232, 13.92],
     ["M9", 328.432, 1.92], ["M9", 328.432, 7.92], ["M9", 328.432, 13.92],
-    ["M9", 371.632, 1.92], ["M9", 371.632, 7.92], ["M9", 371.632, 13.92],
     ["M9", 26.032, 45.12], ["M9", 26.032, 51.12], ["M9", 26.032, 57.12],
     ["M9", 69.232, 45.12], ["M9", 69.232, 51.12], ["M9", 69.232, 57.12],
     ["M9", 112.432, 45.12], ["M9", 112.432, 51.12], ["M9", 112.432, 57.12],
@@ -117,7 +116,6 @@ sources.VSS = [
     ["M9", 242.032, 45.12], ["M9", 242.032, 51.12], ["M9", 242.032, 57.12],
     ["M9", 285.232, 45.12], ["M9", 285.232, 51.12], ["M9", 285.232, 57.12],
     ["M9", 328.432, 45.12], ["M9", 328.432, 51.12], ["M9", 328.432, 57.12],
-    ["M9", 371.632, 45.12], ["M9", 371.632, 51.12], ["M9", 371.632, 57.12],
     ["M9", 26.032, 88.32], ["M9", 26.032, 94.32], ["M9", 26.032, 100.32],
     ["M9", 69.232, 88.32], ["M9", 69.232, 94.32], ["M9", 69.232, 100.32],
     ["M9", 112.432, 88.32], ["M9", 112.432, 94.32], ["M9", 112.432, 100.32],
@@ -126,7 +124,6 @@ sources.VSS = [
     ["M9", 242.032, 88.32], ["M9", 242.032, 94.32], ["M9", 242.032, 100.32],
     ["M9", 285.232, 88.32], ["M9", 285.232, 94.32], ["M9", 285.232, 100.32],
     ["M9", 328.432, 88.32], ["M9", 328.432, 94.32], ["M9", 328.432, 100.32],
-    ["M9", 371.632, 88.32], ["M9", 371.632, 94.32], ["M9", 371.632, 100.32],
     ["M9", 26.032, 131.52], ["M9", 26.032, 137.52], ["M9", 26.032, 143.52],
     ["M9", 69.232, 131.52], ["M9", 69.232, 137.52], ["M9", 69.232, 143.52],
     ["M9", 112.432, 131.52], ["M9", 112.432, 137.52], ["M9", 112.432, 143.52],
@@ -135,7 +132,6 @@ sources.VSS = [
     ["M9", 242.032, 131.52], ["M9", 242.032, 137.52], ["M9", 242.032, 143.52],
     ["M9", 285.232, 131.52], ["M9", 285.232, 137.52], ["M9", 285.232, 143.52],
     ["M9", 328.432, 131.52], ["M9", 328.432, 137.52], ["M9", 328.432, 143.52],
-    ["M9", 371.632, 131.52], ["M9", 371.632, 137.52], ["M9", 371.632, 143.52],
     ["M9", 26.032, 174.72], ["M9", 26.032, 180.72], ["M9", 26.032, 186.72],
     ["M9", 69.232, 174.72], ["M9", 69.232, 180.72], ["M9", 69.232, 186.72],
     ["M9", 112.432, 174.72], ["M9", 112.432, 180.72], ["M9", 112.432, 186.72],
@@ -143,6 +139,5 @@ sources.VSS = [
     ["M9", 198.832, 174.72], ["M9", 198.832, 180.72], ["M9", 198.832, 186.72],
     ["M9", 242.032, 174.72], ["M9", 242.032, 180.72], ["M9", 242.032, 186.72],
     ["M9", 285.232, 174.72], ["M9", 285.232, 180.72], ["M9", 285.232, 186.72],
-    ["M9", 328.432, 174.72], ["M9", 328.432, 180.72], ["M9", 328.432, 186.72],
-    ["M9", 371.632, 174.72], ["M9", 371.632, 180.72], ["M9", 371.632, 186.72]
+    ["M9", 328.432, 174.72], ["M9", 328.432, 180.72], ["M9", 328.432, 186.72]
 ]

@@ -11,12 +11,14 @@ export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 export SDC_FILE ?= $(abspath $(flow_dir)/../constraints/vpu_tile_func.sdc)
 
 # floorplan
-# The core holds the first routed tile's cell area (2,280 um2, taps and
-# hold buffers included) at 62%: 45.36 um wide, as before, and 300 rows
-# high. The die adds the ring on three sides and, on the south side, a
-# strip for the pins clear of the M5 straps.
-export DIE_AREA = 0 0 46.224 82.62
-export CORE_AREA = 0.432 1.08 45.792 82.08
+# The core holds the routed tile's cell area at 24 register-file entries
+# (2,280 um2, taps and hold buffers included), scaled by the synthesized
+# scan area at 16 entries against 24 (1,969.4 against 2,214.0 um2), at 62%:
+# 2,028 um2 in 300 rows and 748 sites, 40.392 um wide. The die adds the
+# ring on three sides and, on the south side, a strip for the pins clear
+# of the M5 straps.
+export DIE_AREA = 0 0 41.256 82.62
+export CORE_AREA = 0.432 1.08 40.824 82.08
 export REMOVE_ABC_BUFFERS = 1
 export FOOTPRINT_TCL = $(block_dir)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(flow_dir)/scan_swap.tcl

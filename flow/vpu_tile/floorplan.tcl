@@ -6,7 +6,7 @@ source [file join [file dirname [file normalize [info script]]] .. lib.tcl]
 # operation, and scan at the east end.
 pin_group bottom 0.02 0.21 ld_mant* st_mant*
 pin_group bottom 0.22 0.47 acc_shift* opd_shift* acc_keep opd_add loop_mask* \
-  pk_shift* pk_ovf pk_sym pk_mask* pk_nz pk_sat
+  opd_zero pk_shift* pk_ovf pk_sym pk_mask* pk_nz pk_sat
 pin_group bottom 0.485 0.515 reset clk stall
 pin_group bottom 0.53 0.86 dec_*
 pin_group bottom 0.89 0.98 scan_en scan_in* scan_out*

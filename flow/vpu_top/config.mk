@@ -24,11 +24,11 @@ export ADDITIONAL_GDS = $(TILE_GDS)
 
 # floorplan
 # West to east: pin margin, port column (6.102 um), a 4.32 um channel,
-# eight tiles (46.224 um) with 2.16 um channels, except that a 5.4 um
+# eight tiles (41.256 um) with 2.16 um channels, except that a 5.4 um
 # repeater bay stands between tile columns 3 and 4, then the tiles' 1.08 um
 # halo. South to north: lower row (82.62 um), spine (21.6 um), upper row.
-export DIE_AREA = 0 0 400.518 187.92
-export CORE_AREA = 0.432 0.54 400.086 187.38
+export DIE_AREA = 0 0 360.774 187.92
+export CORE_AREA = 0.432 0.54 360.342 187.38
 export REMOVE_ABC_BUFFERS = 1
 export FOOTPRINT_TCL = $(block_dir)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(flow_dir)/scan_swap.tcl
@@ -60,7 +60,8 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(block_dir)/mantissa_drivers.tcl
 export MANTISSA_DRIVER_CELL = BUFx6f_ASAP7_75t_L
 export MANTISSA_FAR_DRIVER_CELL = BUFx12f_ASAP7_75t_L
-export MANTISSA_FAR_X = 250
+# between tile columns 4 and 5, whose mantissa pins lie near 189 and 232 um
+export MANTISSA_FAR_X = 225
 # Placement's repair leaves buffers on long wires over the tiles, and the
 # stock displacement could not take one of them out to a channel (DPL-0036
 # on the bay's trial), so detailed placement may move a cell across a tile.

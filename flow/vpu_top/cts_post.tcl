@@ -253,6 +253,8 @@ utl::info FLW 985 "Clock trunk balanced with $added delay buffers ($::env(REPORT
 # first with a higher limit.
 set ::clock_tree_built 1
 source $::env(BACKEND_SDC)
+# released as in every flow stage (release_scan_en.tcl)
+unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
