@@ -262,6 +262,57 @@ proc column_tree {net name} {
   return [dict size $loads]
 }
 
+# column gates left in the spine
+# Global placement can leave a gate that drives only column cells (the store
+# register's shared enable, rst_n and not stall) in the spine, east of
+# COLUMN_CHAIN_WEST. It would then miss the chains and its band copies, so it
+# moves to the column's east edge first, at the mean height of its loads.
+set moved_gates 0
+set seen {}
+foreach port {stall rst_n} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 1021 "No port $port."
+  }
+  set fronts [leaves [$bterm getNet]]
+  foreach iterm $fronts {
+    if {[string match INV* [[[$iterm getInst] getMaster] getName]]} {
+      lappend fronts {*}[leaves [[[$iterm getInst] findITerm Y] getNet]]
+    }
+  }
+  foreach iterm $fronts {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {$inst in $seen || [$master isSequential] || [$master isBlock] || [string match BUF* [$master getName]]
+        || [string match INV* [$master getName]]} {
+      continue
+    }
+    lappend seen $inst
+    lassign [$iterm getAvgXY] ok x y
+    if {$x < $west_limit} {
+      continue
+    }
+    set far {}
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend far {*}[leaves [$output getNet]]
+      }
+    }
+    if {[llength $far] < 2 || [llength [west $far]] != [llength $far]} {
+      continue
+    }
+    set sum_y 0
+    foreach load $far {
+      lassign [$load getAvgXY] ok x y
+      incr sum_y $y
+    }
+    $inst setLocation [expr {$column_east + $dbu}] [expr {$sum_y / [llength $far]}]
+    $inst setPlacementStatus PLACED
+    incr moved_gates
+  }
+}
+utl::info FLW 1081 "$moved_gates gates that drive only column cells moved to the column."
+
 foreach port {stall rst_n} {
   set bterm [$block findBTerm $port]
   if {$bterm eq "NULL"} {
