@@ -19,7 +19,7 @@ NO_SPEF ?=
 
 own_checks := four-state scan-shift utilization vt-shares flat-timing
 
-.PHONY: checks $(own_checks)
+.PHONY: checks $(own_checks) flat-timing-selftest
 
 four-state:
 	checks/four_state
@@ -36,22 +36,71 @@ vt-shares:
 	checks/vt_shares.py --tile $(CHECKS_TILE_NETLIST) --top $(CHECKS_TOP_NETLIST) \
 		$(if $(filter 1,$(VT_REPORT_ONLY)),--report-only)
 
+# Flat timing reads SEQ libraries in which the clock gates pass the clock
+# with SE or ENA constant (flow/seq_libraries.sh), as the leakage-recovery
+# ECO does.
+kit_libraries := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+flat_timing_dir := build/checks/flat_timing
+
 # One sta session for each corner and mode
 flat-timing:
-	@mkdir -p build/checks/flat_timing
+	@mkdir -p $(flat_timing_dir)
+	@flow/seq_libraries.sh $(kit_libraries) $(flat_timing_dir)/lib
 	@failed=0; \
 	for corner in slow typical fast; do \
 		for mode in func shift; do \
-			log=build/checks/flat_timing/$${corner}_$$mode.log; \
-			CORNER=$$corner MODE=$$mode NO_SPEF=$(NO_SPEF) \
+			log=$(flat_timing_dir)/$${corner}_$$mode.log; \
+			CORNER=$$corner MODE=$$mode NO_SPEF=$(NO_SPEF) FLOW_HOME=$(FLOW_HOME) SEQ_LIB_DIR=$(flat_timing_dir)/lib \
 			TOP_NETLIST=$(CHECKS_TOP_NETLIST) TILE_NETLIST=$(CHECKS_TILE_NETLIST) \
 			TOP_SPEF=$(CHECKS_TOP_SPEF) TILE_SPEF=$(CHECKS_TILE_SPEF) \
 			timeout 3600 sta -no_splash -no_init -threads $(CHECKS_THREADS) -exit checks/flat_timing.tcl \
-				> $$log 2>&1 || failed=1; \
-			grep '^flat_timing' $$log || { echo "flat_timing: FAIL $$corner $$mode, see $$log"; failed=1; }; \
+				> $$log 2>&1; \
+			status=$$?; \
+			grep '^flat_timing' $$log; \
+			if [ $$status -ne 0 ]; then \
+				failed=1; \
+				grep -q '^flat_timing: FAIL' $$log || echo "flat_timing: FAIL $$corner $$mode, see $$log"; \
+			elif ! grep -q '^flat_timing: PASS' $$log || grep -q '^flat_timing: FAIL' $$log; then \
+				failed=1; \
+				echo "flat_timing: FAIL $$corner $$mode, no verdict, see $$log"; \
+			fi; \
 		done; \
 	done; \
 	[ $$failed -eq 0 ]
+
+# Flat timing's own procedures on one clock gate and one scan flip-flop in
+# scan shift (tests/cases/gated_scan_flop.*). With the stock SEQ libraries the
+# flip-flop must fail as unclocked, and with the copies it must be timed.
+flat_timing_case_dir := build/checks/flat_timing_selftest
+flat_timing_case = CORNER=slow MODE=shift FLOW_HOME=$(FLOW_HOME) CASE_TOP=gated_scan_flop \
+	CASE_NETLIST=tests/cases/gated_scan_flop.v CASE_SDC=tests/cases/gated_scan_flop.sdc \
+	timeout 300 sta -no_splash -no_init -threads $(CHECKS_THREADS) -exit checks/flat_timing_case.tcl
+
+flat-timing-selftest:
+	@mkdir -p $(flat_timing_case_dir)
+	@flow/seq_libraries.sh $(kit_libraries) $(flat_timing_case_dir)/lib
+	@cd $(flat_timing_case_dir) && rm -f stock.log stock.rpt copies.log copies.rpt
+	@SEQ_LIB_DIR=$(kit_libraries) CASE_REPORT=$(flat_timing_case_dir)/stock.rpt $(flat_timing_case) \
+		> $(flat_timing_case_dir)/stock.log 2>&1; \
+	stock=$$?; \
+	SEQ_LIB_DIR=$(flat_timing_case_dir)/lib CASE_REPORT=$(flat_timing_case_dir)/copies.rpt $(flat_timing_case) \
+		> $(flat_timing_case_dir)/copies.log 2>&1; \
+	copies=$$?; \
+	cd $(flat_timing_case_dir); \
+	sed 's/^/stock libraries: /' stock.log | grep 'flat_timing'; \
+	sed 's/^/copies: /' copies.log | grep 'flat_timing'; \
+	if [ $$stock -ne 0 ] \
+		&& grep -qx 'flat_timing: FAIL flat-timing/shift/slow/unclocked 1 register without a clock arrival (flop/CLK)' stock.log \
+		&& grep -qx 'flat_timing: FAIL flat-timing/shift/slow/unconstrained 1 endpoint (q)' stock.log \
+		&& [ $$copies -eq 0 ] \
+		&& grep -q ', 1 of 1 registers clocked, 0 unconstrained endpoints' copies.log \
+		&& grep -qx 'flat_timing: PASS slow shift' copies.log \
+		&& grep -q '^Endpoint: flop (rising edge-triggered flip-flop clocked by clk)' copies.rpt; then \
+		echo "flat_timing_selftest: PASS the gated flip-flop fails as unclocked with the stock libraries and is timed with the copies"; \
+	else \
+		echo "flat_timing_selftest: FAIL see $(flat_timing_case_dir)"; \
+		exit 1; \
+	fi
 
 # Every check, one line each
 checks:

@@ -1,20 +1,10 @@
 # Flat timing of vpu_top and its sixteen tiles in sta, one corner and one
 # mode a session
 
-proc stop {text} {
-  puts "flat_timing: FAIL $text"
-  exit 1
-}
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    stop "$name is not set"
-  }
-  return $::env($name)
-}
+source [file join [file dirname [info script]] flat_timing_checks.tcl]
 
 set corner [setting CORNER]
 set mode [setting MODE]
-set suffix [dict get {slow SS typical TT fast FF} $corner]
 set no_spef [expr {[info exists ::env(NO_SPEF)] && $::env(NO_SPEF) eq "1"}]
 set root [file normalize [file join [file dirname [info script]] ..]]
 set sdc $root/constraints/vpu_top_$mode.sdc
@@ -29,18 +19,8 @@ foreach file $inputs {
   }
 }
 
-# libraries of the corner, of the dates that the platform reads
-suppress_msg 1212
-set lib_dir [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-    set files [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_$date.lib*]
-    if {[llength $files] != 1} {
-      stop "expected one $group $vt Liberty file at $suffix, found [llength $files]"
-    }
-    read_liberty [lindex $files 0]
-  }
-}
+# libraries
+read_libraries $corner
 
 # netlists
 read_verilog $::env(TILE_NETLIST)
@@ -71,8 +51,7 @@ if {$no_spef} {
   set wires "SPEF of both levels, propagated clocks"
 }
 
-# constraints, read as sign-off reads them, so scan_en is held low in func
-set ::SIGNOFF_MODE $mode
+# constraints
 read_sdc $sdc
 
 # A SPEF whose names miss the netlist leaves nets unannotated, with warnings
@@ -145,18 +124,4 @@ if {!$no_spef} {
 
 set out_dir $root/build/checks/flat_timing
 file mkdir $out_dir
-set paths $out_dir/${corner}_$mode.rpt
-report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} > $paths
-report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} >> $paths
-
-set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
-set setup_total [expr {[sta::total_negative_slack_cmd max] * 1e9}]
-set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
-set hold_total [expr {[sta::total_negative_slack_cmd min] * 1e9}]
-puts [format "flat_timing %s %s: setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns (%s; paths in %s)" \
-  $corner $mode $setup $setup_total $hold $hold_total $wires $paths]
-
-if {$setup < 0 || $hold < 0} {
-  stop "$corner $mode: negative slack"
-}
-puts "flat_timing: PASS $corner $mode"
+judge_timing $corner $mode $out_dir/${corner}_$mode.rpt $wires

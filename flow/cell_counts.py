@@ -7,7 +7,6 @@ import sys
 
 import vt_report
 
-TARGET_CELLS = 22000
 GROWTH = 1.15
 UTILIZATION = 0.62
 SITE = 0.054
@@ -78,21 +77,18 @@ def main():
         entries, netlist = item.split("=", 1)
         results[int(entries)] = count(netlist, "vpu_tile")
     print()
-    print(f"Register-file depth sweep (copies of rtl/ with only VRF_ENTRIES changed), target {TARGET_CELLS} cells")
+    print("Register-file depth sweep (copies of rtl/ with only VRF_ENTRIES changed)")
     print(f"{'VRF_ENTRIES':<14}{'cells':>8}{'flops':>8}{'scan_um2':>11}")
     for entries in sorted(results):
         cells, _, scan, flops = results[entries]
         print(f"{entries:<14}{cells:>8}{flops:>8}{scan:>11.1f}")
-    nearest = min(results, key=lambda e: (abs(results[e][0] - TARGET_CELLS), e))
-    print(f"nearest to {TARGET_CELLS}: VRF_ENTRIES = {nearest} ({results[nearest][0]} cells)")
 
     print()
     print(f"Tile outline: scan area x {GROWTH} / {UTILIZATION}, about 1:2, rounded to sites and rows;")
     print(f"the die adds {MARGIN_X:.3f} um across and {MARGIN_Y:.2f} um up for the ring and the pin strip.")
-    for entries in sorted({args.entries, nearest}):
-        core_area, width, height, die_w, die_h = outline(results[entries][2])
-        print(f"VRF_ENTRIES {entries}: scan area {results[entries][2]:.1f} um2, core {core_area:.0f} um2, "
-              f"core {width:.3f} x {height:.2f} um, die {die_w:.3f} x {die_h:.2f} um")
+    core_area, width, height, die_w, die_h = outline(results[args.entries][2])
+    print(f"VRF_ENTRIES {args.entries}: scan area {results[args.entries][2]:.1f} um2, core {core_area:.0f} um2, "
+          f"core {width:.3f} x {height:.2f} um, die {die_w:.3f} x {die_h:.2f} um")
 
 
 if __name__ == "__main__":

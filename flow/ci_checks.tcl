@@ -1,5 +1,6 @@
 # CI checks of the globally placed tile, each by the tools' own report: the
-# SDC reads without a warning, check_setup finds nothing, both supplies pass
+# SDC reads without a warning, check_setup finds nothing, scan_en is held low
+# in the functional SDC as delivered, both supplies pass
 # check_power_grid, and the placement legalizes and passes check_placement.
 # Every failure is listed, then the script fails.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -32,6 +33,21 @@ set log [string trim [utl::teeStringEnd]]
 if {$log ne ""} {
   foreach line [split $log "\n"] {
     lappend failures "check_setup: $line"
+  }
+}
+
+# scan_en as delivered
+# The functional SDC must hold scan_en low by itself, since the hand-off
+# views carry it unchanged to the integrator's timer.
+report_worst_slack -max
+set scan_loads [get_pins -quiet -of_objects [get_nets -quiet scan_en] -filter "direction == input"]
+if {[llength $scan_loads] == 0} {
+  lappend failures "scan_en: the net scan_en has no load"
+}
+foreach pin $scan_loads {
+  set value [sta::pin_sim_logic_value $pin]
+  if {$value ne "0"} {
+    lappend failures "scan_en: [get_full_name $pin] is $value under [file tail $::env(SDC_FILE)], not held at 0"
   }
 }
 
@@ -79,4 +95,4 @@ if {[llength $failures] > 0} {
   }
   utl::error FLW 940 "[llength $failures] CI checks failed."
 }
-puts "CI checks passed: SDC, check_setup, check_power_grid, check_placement"
+puts "CI checks passed: SDC, check_setup, scan_en held low, check_power_grid, check_placement"

@@ -50,16 +50,9 @@ leakage_run = $(call leakage_orfs,$(1)) $(call leakage_settings,$(1)) LEAKAGE_MO
 	run RUN_SCRIPT=$(CURDIR)/flow/leakage_eco.tcl RUN_LOG_NAME_STEM=6_leakage_$(2)
 
 # Run-time copies of the SEQ libraries, without the 'when' on the clock
-# gates' CLK to GCLK fall arcs (flow/leakage_eco.tcl)
-define leakage_libs
-	mkdir -p $(1)/lib
-	for file in $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_??_nldm_220123.lib; do \
-		sed '/timing_type : combinational_fall;/{n;/^ *when : "(ENA) + (!ENA \* SE)";$$/d}' $$file \
-			> $(1)/lib/$$(basename $$file); \
-		[ $$(diff $$file $(1)/lib/$$(basename $$file) | grep -c '^<') -eq 10 ] \
-			|| { echo "leakage: $$file has not exactly ten clock-gate conditions"; exit 1; }; \
-	done
-endef
+# gates' CLK to GCLK fall arcs (flow/leakage_eco.tcl). Flat timing reads
+# the same copies (checks/checks.mk).
+leakage_libs = flow/seq_libraries.sh $(FLOW_HOME)/platforms/asap7/lib/NLDM $(1)/lib
 
 # $(call leakage_stage,LEVEL) replaces the level's leakage variant whole,
 # so it must not run while sign-off reads that variant. The closed database
@@ -89,7 +82,7 @@ leakage_stamps := $(backend)/stamps
 
 .PHONY: leakage-tile leakage-top
 
-$(leakage_stamps)/vpu_tile_leakage/leakage.sum: flow/leakage_eco.tcl flow/leakage.mk $(tile_flow) \
+$(leakage_stamps)/vpu_tile_leakage/leakage.sum: flow/leakage_eco.tcl flow/leakage.mk flow/seq_libraries.sh $(tile_flow) \
 		constraints/vpu_tile_func.sdc constraints/vpu_tile_shift.sdc FORCE
 	$(call checksum,$(dont_use) $(call leakage_settings,vpu_tile),$(call leakage_sources,vpu_tile))
 $(leakage_stamps)/vpu_tile_leakage/leakage.done: $(leakage_stamps)/vpu_tile_leakage/leakage.sum
@@ -99,7 +92,7 @@ $(leakage_stamps)/vpu_tile_leakage/leakage.done: $(leakage_stamps)/vpu_tile_leak
 leakage-tile: $(leakage_stamps)/vpu_tile_leakage/leakage.done
 
 # the top, against the tile's views
-$(leakage_stamps)/vpu_top_leakage/leakage.sum: flow/leakage_eco.tcl flow/leakage.mk $(top_flow) \
+$(leakage_stamps)/vpu_top_leakage/leakage.sum: flow/leakage_eco.tcl flow/leakage.mk flow/seq_libraries.sh $(top_flow) \
 		constraints/vpu_top_func.sdc constraints/vpu_top_shift.sdc FORCE
 	$(call checksum,$(dont_use) $(call leakage_settings,vpu_top),$(call leakage_sources,vpu_top) \
 		$(foreach corner,$(views_corners),$(views_tile)/vpu_tile_$(corner).lib))

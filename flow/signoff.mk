@@ -98,7 +98,7 @@ define signoff_run
 endef
 
 .PHONY: signoff signoff-tile-flow signoff-tile-run signoff-top-flow signoff-top-run signoff-top-eco-run signoff-checks \
-	signoff-summary
+	signoff-summary signoff-pending-selftest
 
 signoff_side = SIGNOFF_CPUS=$(SIGNOFF_SIDE_CPUS) SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) \
 	CHECKS_THREADS=$(SIGNOFF_SIDE_THREADS)
@@ -138,29 +138,41 @@ signoff-top-run:
 signoff-top-eco-run:
 	$(call signoff_run,vpu_top_eco,$(SIGNOFF_TOP_ECO_CONFIG))
 
-# The project's own checks, on the routed netlists too. A failing check that
-# signoff/pending lists is pending. The detail is a failing check's first FAIL
-# line, else its log's last line.
+# The project's own checks, on the routed netlists too. A check is pending
+# when every failing item that it names (a FAIL line that starts with a key
+# such as flat-timing/func/slow/setup) is under a row of signoff/pending, and
+# a row of a check under which nothing fails is a failure, as in signoff
+# (checks/pending_items.py).
 signoff-checks:
 	@mkdir -p $(signoff_dir)/checks $(signoff_status); \
 	for check in $(own_checks); do \
 		log=$(signoff_dir)/checks/$$check.log; \
-		if taskset -c $(SIGNOFF_CPUS) $(signoff_make) $$check NETLIST=1 > $$log 2>&1; then \
-			result=PASS; \
-		else \
-			result=FAIL; \
-		fi; \
-		listed=$$(awk -v key=$$check '$$1 == key' signoff/pending); \
-		detail=; \
-		if [ $$result = FAIL ]; then detail=$$(grep -m 1 ': FAIL' $$log); fi; \
-		[ -n "$$detail" ] || detail=$$(grep -v '^make' $$log | tail -n 1); \
-		if [ $$result = FAIL ] && [ -n "$$listed" ]; then \
-			result=pending; \
-		elif [ -n "$$listed" ]; then \
-			detail="$$detail (still listed in signoff/pending)"; \
-		fi; \
-		printf '%s\n%s\n' $$result "$$detail" > $(signoff_status)/$$check; \
+		taskset -c $(SIGNOFF_CPUS) $(signoff_make) $$check NETLIST=1 > $$log 2>&1; \
+		status=$$?; \
+		$(PYTHON) checks/pending_items.py $$check $$status $$log signoff/pending > $(signoff_status)/$$check \
+			|| printf 'FAIL\nchecks/pending_items.py could not judge %s, see %s\n' $$check $$log > $(signoff_status)/$$check; \
 	done
+
+# The pending rule on made-up logs of flat timing (tests/cases/pending_*)
+pending_case = $(PYTHON) checks/pending_items.py flat-timing 2 tests/cases/pending_$(1).log tests/cases/pending_$(2)
+
+signoff-pending-selftest:
+	@covered=$$($(call pending_case,failures,covered)); \
+	partial=$$($(call pending_case,failures,partial)); \
+	timeout=$$($(call pending_case,timeout,covered)); \
+	printf 'covered: %s\npartial: %s\ntimeout: %s\n' "$$(echo $$covered)" "$$(echo $$partial)" "$$(echo $$timeout)"; \
+	if [ "$$(echo "$$covered" | head -n 1)" = pending ] \
+		&& [ "$$(echo "$$partial" | head -n 1)" = FAIL ] \
+		&& echo "$$partial" | grep -q 'not in signoff/pending: flat-timing/shift/slow/unclocked' \
+		&& echo "$$partial" | grep -q 'nothing fails under the pending row flat-timing/func/fast/hold: remove the row' \
+		&& echo "$$partial" | grep -q 'nothing fails under the pending row flat-timing: remove the row' \
+		&& [ "$$(echo "$$timeout" | head -n 1)" = FAIL ] \
+		&& echo "$$timeout" | grep -q 'FAIL slow shift, see'; then \
+		echo "pending_selftest: PASS"; \
+	else \
+		echo "pending_selftest: FAIL"; \
+		exit 1; \
+	fi
 
 # One row a part, in build/signoff/summary.txt. A part without a status did
 # not run, which is a failure. As with signoff's OPEN, misses that are all on
