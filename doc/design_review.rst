@@ -9,9 +9,9 @@ that could be shown with a failing case were kept. Entries DR-18 to DR-21
 come from a second reading of the plan of the same kind, and DR-22 and DR-23
 were found while settling them.
 
-Of the 23 entries, 14 are serious, 8 minor and one a note. All serious ones
-are fixed in *Bokhtar-VPU specification* and *Bokhtar-VPU interface*. DR-17,
-DR-22 and DR-23 are left without a fix for the reasons given. Tests are named
+Of the 23 entries, 16 are serious, 6 minor and one a note. All serious ones
+are fixed in *Bokhtar-VPU specification* and *Bokhtar-VPU interface*. DR-17
+is left without a fix for the reason given. Tests are named
 by the testbench run that covers them (see *Bokhtar-VPU verification*), and
 layout checks by the flow stage at which they are judged.
 
@@ -191,8 +191,8 @@ layout checks by the flow stage at which they are judged.
        after a restart it set ``e`` to 127, and later products near
        exponent 0 rounded to zero.
      - serious
-     - Zero flags. A zero-flagged operand makes no alignment shift, and a
-       restart from it leaves the accumulators empty.
+     - A zero operand makes no alignment shift, and a restart from it
+       leaves the accumulators empty (see DR-23 for how it is found).
      - restart run
    * - DR-20
      - After a one-cycle reset an operation from before it overwrote new
@@ -208,26 +208,27 @@ layout checks by the flow stage at which they are judged.
      - A flush raised during a stall had no defined effect, and dropped
        before the stall ended it let the operation through.
      - minor
-     - ``flush`` is sampled only in unstalled cycles, and dispatch must hold
-       it with its operation through the stall.
-     - assertion in ``vpu_decode``, and flush run (flush held through a
-       stall)
+     - ``flush`` is sampled only in unstalled cycles. Dispatch that wants
+       to cancel an operation holds ``flush`` with it through the stall,
+       and a flush dropped before the stall ends has no effect.
+     - flush run (flush held through a stall, and one dropped inside it)
    * - DR-22
      - A reset whose first cycle is stalled can lose the mantissa write of a
        result whose exponent was written in the last unstalled cycle, which
        leaves a new exponent over old mantissas.
-     - minor
-     - None. The outcome is stated in *Bokhtar-VPU interface*, section
-       Reset, and dispatch keeps ``stall`` low in the first cycle of a
-       reset.
-     - reset run (stall low in the first reset cycle, high in later ones)
+     - serious
+     - The first cycle of the registered reset completes the mantissa
+       writes that a stall held, so every register holds one write whole.
+     - reset run (a load and a CMUL result held by a stall in the first
+       reset cycle, and stall low there for contrast)
    * - DR-23
      - A product that is zero in every lane although neither source is all
        zero (the sources' non-zero lanes do not overlap) is not zero-flagged
        and still aligns the accumulators.
-     - minor
-     - None. Flags come from the sources, and this is the stated outcome.
-       A flag from the product itself would need an OR across all sixteen
-       lanes before the product is complete, because the alignment for A is
-       decided during M2.
-     - restart run (as the stated outcome)
+     - serious
+     - An operand is zero when it is zero in every lane. Each tile tests
+       its lane's factors (or loaded lane) after the register-file read in
+       R, and the spine has the AND of the sixteen from M1, before it
+       decides the A cycle in M2.
+     - restart run (products with non-overlapping non-zero lanes, an
+       all-zero ACCLD and an underflowed result as operands)

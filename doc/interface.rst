@@ -98,7 +98,9 @@ ignored in it.
 operation presented in that cycle. Every operation accepted earlier completes
 in full. When dispatch wants to cancel an operation that it presents during a
 stall, it must hold ``flush`` high together with the operation until the first
-unstalled cycle. A flush during a stall has no effect by itself.
+unstalled cycle. A flush during a stall has no effect by itself. A flush
+raised during a stall and dropped before it ends has no effect, and the
+operation is accepted in the first unstalled cycle.
 
 The slot accepts one operation in every unstalled cycle in which one is
 presented. There are no interlocks, bypasses or back-pressure. The pipeline is
@@ -209,9 +211,9 @@ Registers
      - none
      - lane mantissas, I in the low half
    * - exponent file
-     - ``VRF_ENTRIES`` x 9 bits
+     - ``VRF_ENTRIES`` x 8 bits
      - none
-     - signed 8-bit exponent and a zero flag for each register
+     - signed 8-bit exponent for each register
    * - accumulators
      - 16 lanes x 2 x 40 bits
      - 0
@@ -233,16 +235,11 @@ Registers
      - 0
      - saturation, exponent overflow, exponent underflow, operation error
 
-``VRF_ENTRIES`` is 24 and is a package parameter (``vpu_pkg``). A register
+``VRF_ENTRIES`` is 16 and is a package parameter (``vpu_pkg``). A register
 index is five bits wide. An index at or above ``VRF_ENTRIES`` is an error.
 
-The zero flag of a register is set when all 512 mantissa bits written with it
-are zero. A load sets it from the loaded mantissas, and a packed result sets it
-when the value being packed is zero in every lane. The flag cannot be read at a
-port. It only changes how a vector acts as an operand (see Exponent loop).
-
 The accumulators are *empty* after reset, ACCCLR, ACCRD with ``restart``, or a
-restart from a zero vector. While they are empty they hold zero and ``e`` has
+restart from a zero operand. While they are empty they hold zero and ``e`` has
 no value.
 
 ``status`` is laid out as follows.
@@ -278,7 +275,7 @@ Timing
      - Cycle
    * - exponents of ``va``, ``vb``, ``vs`` read
      - during t+1
-   * - load exponent and zero flag written
+   * - load exponent written
      - end of t+1
    * - mantissas of ``va``, ``vb``, ``vs`` read
      - during t+2
@@ -290,7 +287,7 @@ Timing
      - end of t+5
    * - value to be packed taken (product or accumulators)
      - t+5
-   * - result exponent and zero flag written to ``vd``
+   * - result exponent written to ``vd``
      - end of t+7
    * - result mantissas written to ``vd``
      - end of t+8
@@ -339,8 +336,8 @@ bits, so -32768 becomes 32768). The product is
 ``pr = ai*bi - aq*bq`` and ``pi = ai*bq + aq*bi``,
 
 both negated when ``neg`` is set. Each fits in 33 bits. The product exponent
-is ``p = ea + eb`` (9 bits), and the product is zero-flagged when ``va`` or
-``vb`` is.
+is ``p = ea + eb`` (9 bits). A lane's product is zero exactly when its lane of
+``va`` or of ``vb`` is zero.
 
 Packing
 ~~~~~~~
@@ -354,12 +351,13 @@ accumulators (ACCRD, CMAC with ``restart``).
    since rounding would then give 32768. Its effective width is ``w(v) + 1``
    when it carries and ``w(v)`` otherwise.
 2. ``W`` is the largest effective width over the 32 values.
-3. If every value is zero, the result mantissas are 0, the exponent is -128
-   and the zero flag is set. No flag is raised.
+3. If every value is zero, the result mantissas are 0 and the exponent is
+   -128. No flag is raised.
 4. Otherwise ``s = W - 16`` and ``er = ev + s``.
 
    - If ``er > 127``, the result saturates. Each positive value gives 32767,
-     each negative value -32768 (or -32767 in symmetric mode), and zero gives
+     each negative value -32768 (or -32767 in symmetric mode, without the
+     saturation flag), and zero gives
      0. The exponent is 127 and the exponent overflow flag is set.
    - If ``er < -128``, the shift becomes ``s = -128 - ev`` (limited to 40),
      the exponent is -128 and the exponent underflow flag is set.
@@ -370,8 +368,8 @@ accumulators (ACCRD, CMAC with ``restart``).
 5. In symmetric mode a mantissa of -32768 becomes -32767 and the saturation
    flag is set.
 
-The zero flag of a result is set only in case 3. A result whose mantissas all
-round to zero after an underflow keeps exponent -128 with the flag clear.
+A result whose mantissas all round to zero after an underflow keeps exponent
+-128, and as an operand it is zero (see Exponent loop).
 
 Example: a largest lane of 0x7FFF_C000 (``w = 32``) carries at ``s = 16``,
 so ``W = 33``, ``s = 17``, and it packs to 0x4000 at ``ev + 17`` without
@@ -402,8 +400,9 @@ Definitions for unstalled cycle c:
   occurred in c-2, c-1 or c.
 
 The operand of CMAC is the product at ``p``. The operand of ACCLD is the
-loaded vector, each 16-bit mantissa sign-extended, at the loaded exponent. A
-zero-flagged operand is *zero*.
+loaded vector, each 16-bit mantissa sign-extended, at the loaded exponent. An
+operand that is zero in every one of its 32 values is *zero*, whatever its
+exponent and whatever its sources.
 
 In cycle c, by the A operation:
 
@@ -457,6 +456,7 @@ CFG against operations in flight
    saturation mode applies to every operation accepted after the CFG and to
    none accepted before it. The flag clear acts at t+9 of the CFG, after the
    flags of every earlier operation and before those of every later one.
+   A CFG's own error flag is set after its clear.
 
 Flush
    A flush in an unstalled cycle cancels the operation presented in that
@@ -475,23 +475,20 @@ Reset
    - No operation is accepted from x to x+L-1. The first can be accepted in
      x+L, with its load in the same cycle.
    - Operations accepted before x are cancelled, except for writes that take
-     effect at the end of cycle x-1 or earlier. For an exponent and zero-flag
-     write this is exact. A mantissa write takes effect if it falls at the end
-     of cycle x (it belongs to an exponent written at the end of x-1), and
-     never later. So no register is left with an exponent from one write and
-     mantissas from another, as long as ``stall`` is low in x.
+     effect at the end of cycle x-1 or earlier. For an exponent write this is
+     exact. A mantissa write takes effect exactly when its exponent was
+     written at the end of x-1 or earlier: at the end of x, or at the end of
+     x+1 when ``stall`` is high in x. So every register holds one write
+     whole.
    - ``st_valid`` is low from x+1 until the first store accepted after reset,
      so a store whose port register is loaded at the end of x or later is
      dropped.
    - The accumulators, their exponent, the loop state, the threshold, the
      saturation mode and the sticky flags are reset at the end of x+1 and of
      every later cycle up to x+L. ``status`` is 0x0080 from x+2 until the
-     first flags of an operation accepted after reset.
+     first flags of an operation accepted after reset. In x+1 it may still
+     show the updates made at the end of x.
    - The register file, the exponent file and ``st_data`` are not reset.
-
-   If ``stall`` is high in cycle x, a mantissa write that would have followed
-   an exponent written at the end of the last unstalled cycle before x is
-   lost.
 
 Errors
    Each case below sets the operation error flag for the operation accepted
@@ -650,6 +647,12 @@ lane and return the lane's masks and store data.
      - 1
      - N1
      - the value to be packed is not zero
+   * - ``opd_zero``
+     - out
+     - 1
+     - M1
+     - the lane's operand in R was zero (a factor of the product, or the
+       loaded lane for ACCLD)
    * - ``st_mant``
      - out
      - 32

@@ -34,25 +34,25 @@ placed sixteen times in the top, and the spine is flat in the top.
    * - tile
      - ``vpu_tile``
      - 16 in the top
-     - 22,000, 16,924
+     - 22,000, 15,509
      - M1 to M5, supplies included
    * - top
      - ``vpu_top``, with ``vpu_spine`` flat
      - 1
-     - 14,000, 6,334 of its own
+     - 14,000, 7,915 of its own
      - M1 to M7 for signals, M8 and M9 for supplies
 
 The planned sizes were estimates. The synthesized counts come from
-``runs/sizing.rst``. With every unit at its specified size and the register
-file at its largest accepted depth, the tile is 23% and the spine 55% below
-the plan, so the slot is about 277,000 cells in place of 366,000. No logic
-was added to reach a size.
+``make cell-counts`` (``runs/cell_counts.txt``). With every unit at its
+specified size, the tile is 30% and the spine 43% below the plan, so the
+slot is about 256,000 cells in place of 366,000. No logic was added to reach
+a size.
 
 There is one clock, ``clk``, and there are two modes: ``func`` at 1.176 ns
 and ``shift`` (scan shift at 100 MHz, 10 ns). The register-file depth is the
-package parameter ``vpu_pkg::VRF_ENTRIES``, planned at 16 and accepted from
-12 to 24. It is 24, the accepted depth that comes nearest the planned tile
-size (``runs/sizing.rst``), and the exponent file has the same depth. The tile is
+package parameter ``vpu_pkg::VRF_ENTRIES``. It is 16, the depth of the lane's
+register-file slice in *Bokhtar-VPU requirements*, and the exponent file has
+the same depth. The tile is
 instantiated without parameter overrides. The sign-off configurations are
 ``signoff/vpu_tile.toml`` and ``signoff/vpu_top.toml``, and each includes
 the specification's limits for its level.
@@ -101,7 +101,7 @@ the specification's limits for its level.
      - OR of the sixteen tiles' width masks for the loop and for packing
    * - exponent logic
      - ``vpu_exp``
-     - exponent file with zero flags, accumulator exponent, need,
+     - exponent file, accumulator exponent, need,
        compensation, alignment and normalization amounts
    * - configuration
      - ``vpu_cfg``
@@ -148,19 +148,21 @@ operation's status flags take one more cycle to merge.
    * - D
      - t+1
      - spine to tiles
-     - Decode, error checks, exponent-file reads, product exponent and zero
-       flag. The controls reach every tile's D registers. The load exponent
-       and zero flag are written at the end of the cycle.
+     - Decode, error checks, exponent-file reads and product exponent. The
+       controls reach every tile's D registers. The load exponent is written
+       at the end of the cycle.
    * - R
      - t+2
      - tile
-     - Register-file reads of ``va``, ``vb`` and ``vs``. The load mantissas
-       are written at the end of the cycle.
+     - Register-file reads of ``va``, ``vb`` and ``vs``, and each lane's test
+       of its operand for zero. The load mantissas are written at the end of
+       the cycle.
    * - M1
      - t+3
      - tile
      - Booth encoding and compression. Store mantissas reach the store
-       register in the west column.
+       register in the west column. The spine registers the AND of the
+       sixteen lanes' zero tests.
    * - M2
      - t+4
      - tile
@@ -179,7 +181,7 @@ operation's status flags take one more cycle to merge.
      - t+7
      - spine
      - OR across lanes, normalization shift and result exponent. The
-       exponent and zero flag are written at the end of the cycle.
+       exponent is written at the end of the cycle.
    * - N3
      - t+8
      - tile
@@ -296,26 +298,26 @@ exponent. There is no minimum exponent to align from, which is what lost
 the first tap of every FIR output before the fix (DR-01 in *Bokhtar-VPU
 design review*).
 
-Zero flags
-~~~~~~~~~~
+Zero operands
+~~~~~~~~~~~~~
 
-Every exponent-file entry carries a zero flag beside its 8-bit exponent. A
-load sets it when all 512 loaded mantissa bits are zero, and a packed result
-sets it when every tile reports a zero value (``pk_nz`` low everywhere). A
-product is zero-flagged when either source is. A zero-flagged operand makes
-no alignment shift and adds nothing, so the cycle only applies the
-compensation. A restart from a zero-flagged operand leaves the accumulators
-empty.
+An operand that is zero in every lane makes no alignment shift and adds
+nothing, so the cycle only applies the compensation. A restart from it
+leaves the accumulators empty. Without this, a zero operand at exponent 127
+fed to a CMAC would shift the sum right by 40 and erase it, and as the first
+product after a restart it would set ``e`` to 127, so every later product
+near exponent 0 would round to zero.
 
-Without the flag, an all-zero vector stored at exponent 127 and fed to a
-CMAC would shift the sum right by 40 and erase it, and as the first product
-after a restart it would set ``e`` to 127, so every later product near
-exponent 0 would round to zero.
-
-The flag comes from the sources, so a product that is zero in every lane
-although neither source is all zero (``va`` non-zero only in lane 0 and
-``vb`` only in lane 1, for example) is not flagged. It still aligns the
-accumulators. This is the stated outcome and the model follows it.
+Each tile tests its own lane in R, after the register-file read. A complex
+product is zero exactly when one of its factors is, and conjugation and
+negation keep zero, so the lane's product is zero when its ``va`` or ``vb``
+lane is. For ACCLD the test is on the loaded lane. The tile registers the
+answer at the end of R and drives it on ``opd_zero``, and the decoder
+registers the AND of the sixteen at the end of M1, one cycle before the
+spine decides the A cycle in M2. The test reads the mantissas themselves, so
+it also covers a product whose sources are both non-zero (``va`` non-zero
+only in lane 0 and ``vb`` only in lane 1, for example) and a packed result
+whose mantissas all rounded to zero after an underflow.
 
 Widths and limits
 ~~~~~~~~~~~~~~~~~
@@ -365,9 +367,9 @@ age limit removes that case, and a flush always names exactly the operation
 that dispatch restarts from.
 
 ``flush`` is sampled only in unstalled cycles. An operation presented during
-a stall is taken in the first unstalled cycle, so dispatch must hold
-``flush`` high with it until then. An assertion in ``vpu_decode`` checks that
-rule in simulation, and the testbench checks its own stimulus against it.
+a stall is taken in the first unstalled cycle, so dispatch that wants to
+cancel it holds ``flush`` high with it until then. A flush raised and dropped
+within a stall has no effect.
 
 Errors are decided at D from the accepted operation and the ``ld_valid``
 registered with it. They cancel single parts as *Bokhtar-VPU interface*,
@@ -393,7 +395,7 @@ tiles) is high in x+1 to x+L.
      - no operation is accepted at the I register
    * - x
      - ``rst_n`` pin
-     - exponent-file writes (exponent and zero flag) are suppressed, no
+     - exponent-file writes are suppressed, no
        store is loaded into the west port register, and ``st_valid`` is
        cleared, so it is low from x+1
    * - end of x
@@ -401,8 +403,9 @@ tiles) is high in x+1 to x+L.
      - mantissa writes still take place
    * - x+1 to x+L
      - registered reset
-     - no write to either register file and no store, every valid bit
-       except the I register's is cleared, and the accumulators, loop
+     - no write to either register file and no store, except that x+1
+       completes the mantissa writes that a stall held in x, every valid
+       bit except the I register's is cleared, and the accumulators, loop
        state, threshold, saturation mode and sticky flags are reset at the
        end of each of these cycles
    * - x+2
@@ -435,11 +438,13 @@ The I register's valid bit is the only one that the registered reset leaves
 alone, since it already takes ``rst_n`` from the pin. Otherwise the first
 operation after a one-cycle reset would be cleared in its I register.
 
-A reset whose first cycle is stalled is the one weak case. Nothing moves in
-x, so a mantissa write that follows an exponent written in the last unstalled
-cycle before x never happens, and the register is left with a new exponent
-over old mantissas. Dispatch keeps ``stall`` low in the first cycle of a
-reset to avoid it, as the integration notes say.
+A reset may begin in a stalled cycle, since the SoC's reset and the core's
+stall are independent. The stall then holds the R-stage load and the N3
+result, whose exponents were written in the last unstalled cycle. Each tile
+keeps a register on the free clock that remembers a stalled cycle out of
+reset, and the first cycle of the registered reset behind such a cycle
+completes those two mantissa writes. So every register holds one write
+whole, stalled or not.
 
 Stall
 -----

@@ -593,7 +593,7 @@ def workload():
 
 # reset
 
-@run('reset', requires=['reset_in_traffic', 'reset_mantissa_completes', 'reset_stalled_mantissa_lost',
+@run('reset', requires=['reset_in_traffic', 'reset_mantissa_completes', 'reset_stalled_mantissa_completes',
                         'reset_drops_store', 'reset_with_st_valid', 'reset_stalled_later',
                         'symmetric_clip', 'rescale', 'pack_overflow', 'pack_underflow'])
 def reset():
@@ -654,18 +654,59 @@ def reset():
     p.issue(nop(st=6, ld=0), noise(p.rng, 1))
     p.drain()
 
-    # the same with the first reset cycle stalled, so the mantissas are lost
+    # the same with the first reset cycle stalled, where it completes at the end of the second
     p.load(7, noise(p.rng, 5))
     p.bubble(1)
     p.reset(3, stalls=(0,))
     p.issue(nop(st=7, ld=0), noise(p.rng, 2))
     p.drain()
 
-    # a compute result whose mantissa write is lost the same way
+    # v2 holds A at exponent 3, a load of B at t, a NOP at t+1, both reset cycles stalled
+    p.load(2, noise(p.rng, 3))
+    p.drain()
+    p.load(2, noise(p.rng, -6))
+    p.issue(nop())
+    p.reset(2, stalls=(0, 1))
+    p.issue(nop(st=2))
+    p.drain()
+
+    # a CMUL result with its exponent written at the end of x-1 and both reset cycles stalled
     p.issue(cmul(va=1, vb=2, vd=8))
     p.bubble(7)
     p.reset(2, stalls=(0, 1))
     p.issue(nop(st=8, ld=0), noise(p.rng, 3))
+    p.drain()
+
+    # a load and a CMUL result held together, a one-cycle reset stalled and an operation at once
+    p.issue(cmul(va=2, vb=3, vd=10))
+    p.bubble(5)
+    p.load(11, noise(p.rng, -2))
+    p.bubble(1)
+    p.stall(2)
+    p.reset(1, stalls=(0,))
+    p.issue(cmul(va=10, vb=11, vd=9, st=11))
+    p.issue(nop(st=10))
+    p.observe([9, 10, 11])
+
+    # On every register, a write held by a stalled reset cycle completes and
+    # one whose exponent the reset cancels leaves no mantissas behind.
+    for register in range(ENTRIES):
+        p.load(register, noise(p.rng, register % 7 - 3))
+        p.issue(nop(ld=register), noise(p.rng, 4))
+        p.reset(1, stalls=(0,))
+        p.issue(nop(ld=register), noise(p.rng, -4))
+        p.reset(1)
+        p.store(register)
+        p.bubble(1)
+    for register in range(ENTRIES):
+        p.issue(cmul(va=(register + 1) % ENTRIES, vb=(register + 3) % ENTRIES, vd=register))
+        p.bubble(7)
+        p.reset(1, stalls=(0,))
+        p.issue(cmul(va=(register + 5) % ENTRIES, vb=(register + 2) % ENTRIES, vd=register))
+        p.bubble(6)
+        p.reset(1)
+        p.store(register)
+        p.bubble(1)
     p.drain()
 
     # stalls before the reset, then a first reset cycle unstalled or stalled
@@ -790,7 +831,7 @@ def stall():
 
 # flush
 
-@run('flush', requires=['flush', 'flush_in_stall', 'acc_shift_clamp'])
+@run('flush', requires=['flush', 'flush_in_stall', 'flush_dropped_in_stall', 'acc_shift_clamp'])
 def flush():
     # DR-05, DR-06, DR-07, DR-18 and DR-21: a flush cancels the presented operation alone
     p = Program(4)
@@ -859,6 +900,21 @@ def flush():
     p.issue(nop(ld=2, st=2), noise(p.rng, 5), stall=1, flush=True)
     p.issue(nop(st=2), stall=4)
     p.observe([0, 1, 2, 4, 5])
+
+    # a flush raised in a stall and dropped before it ends, the operation is accepted after it
+    loaded = noise(p.rng, -3)
+    p.cycle(nop(ld=3), loaded, stall=True, flush=True)
+    p.issue(nop(ld=3), loaded)
+    p.issue(cmul(va=3, vb=3, vd=4, st=3))
+    op = cmac(va=3, vb=2, restart=True, vd=5, ld=6, st=6)
+    loaded = noise(p.rng, 2)
+    p.cycle(op, loaded, stall=True)
+    p.cycle(op, loaded, stall=True, flush=True)
+    p.cycle(op, loaded, stall=True)
+    p.issue(op, loaded)
+    p.issue(accrd(vd=0, restart=True), stall=2, flush=True)
+    p.issue(accrd(vd=1, restart=True))
+    p.observe([0, 1, 3, 4, 5, 6])
 
     # DR-18: a flush cancels every part of an operation, other parts of the stream go on
     p.issue(cmac(va=1, vb=2, restart=True, vd=3))
@@ -1051,7 +1107,7 @@ def extremes():
 @run('errors', requires=['error_ld_valid_unused', 'error_ld_missing', 'error_ld_missing_accld',
                          'error_index_vl', 'error_index_vs', 'error_index_cmul_vd', 'error_index_cmul_va',
                          'error_index_cmul_vb', 'error_index_cmac_va', 'error_index_cmac_vb',
-                         'error_index_cmac_vd', 'error_index_accrd_vd', 'cfg_clears_flags']
+                         'error_index_cmac_vd', 'error_index_accrd_vd', 'cfg_clears_flags', 'cfg_own_error']
      + [f'error_opcode_{code}' for code in range(7, 16)])
 def errors():
     # every error input and its outcome, and out-of-range indices in unused fields
@@ -1094,6 +1150,17 @@ def errors():
             clear()
         p.observe([2, 3, 9])
 
+    # Every index from VRF_ENTRIES to 31 in every field that a part uses. A CFG
+    # follows each operation, so each error shows in status for one cycle.
+    for bad in range(ENTRIES, 32):
+        for op in (nop(ld=bad), nop(st=bad), cmul(va=bad, vb=1, vd=9), cmul(va=1, vb=bad, vd=9),
+                   cmul(va=1, vb=2, vd=bad), cmac(va=bad, vb=1), cmac(va=1, vb=bad),
+                   cmac(va=1, vb=2, restart=True, vd=bad), accrd(vd=bad), accrd(vd=bad, restart=True)):
+            p.issue(op, noise(p.rng, bad - 20) if op.uses_load else None)
+            p.issue(cfg(threshold=32))
+    p.drain()
+    p.observe([1, 2, 9])
+
     # out-of-range indices in fields that no part uses
     for bad in OUT_OF_RANGE:
         p.issue(nop(vd=bad, extra=bad << 9 | bad << 14 | bad << 33 | bad << 41))
@@ -1106,7 +1173,7 @@ def errors():
         p.drain()
     p.observe([10, 11])
 
-    # errors in flight across a CFG, and a CFG with an error of its own
+    # errors in flight across a CFG, and CFGs with errors of their own
     for gap in range(4):
         p.issue(undefined(7))
         p.bubble(gap)
@@ -1115,10 +1182,13 @@ def errors():
         p.drain()
         p.issue(cfg(threshold=32))
         p.drain()
-    p.issue(cfg(threshold=32, ld=3), ld_valid=False)
-    p.drain()
-    p.issue(cfg(threshold=32))
-    p.drain()
+    for own, ld_valid in ((cfg(threshold=32, ld=3), False), (cfg(threshold=32, st=ENTRIES), False),
+                          (cfg(threshold=32, ld=31), True)):
+        p.issue(undefined(8))
+        p.issue(own, noise(p.rng, 0) if ld_valid else None, ld_valid=ld_valid)
+        p.drain()
+        p.issue(cfg(threshold=32))
+        p.drain()
     return p
 
 
@@ -1126,9 +1196,11 @@ def errors():
 
 @run('restart', requires=['restart_cancels_rescale', 'zero_operand_restart', 'zero_operand_accumulate',
                           'accumulate_into_empty', 'restart_from_operand', 'restart_to_empty', 'pack_empty',
-                          'restart_from_unflagged_zero', 'tie_acc_down', 'tie_operand_down', 'operand_shift_clamp'])
+                          'zero_product_from_nonzero_sources', 'zero_operand_into_empty',
+                          'zero_operand_above_exponent', 'underflowed_result_as_factor', 'pack_underflow_to_zero',
+                          'tie_acc_down', 'tie_operand_down', 'operand_shift_clamp'])
 def restart():
-    # DR-01, DR-09 and DR-19: restarts against the exponent loop, all-zero vectors
+    # DR-01, DR-09 and DR-19: restarts against the exponent loop, zero operands
     p = Program(8)
     p.power_up()
     p.fill()
@@ -1200,6 +1272,65 @@ def restart():
         p.bubble(3)
         p.issue(accrd(vd=11, restart=True))
         p.observe([11])
+
+    # products zero in every lane from sources that are not
+    p.reset(2)
+    p.load(0, vec(100, [(1000, 0)]))
+    p.load(1, vec(100, [(0, 0), (1000, 0)]))
+    p.load(2, vec(0, FULL))
+    p.load(3, vec(0, FULL))
+    p.drain()
+
+    # into empty accumulators after ACCCLR, status stays 0x80
+    p.issue(accclr())
+    p.issue(cmac(va=0, vb=1))
+    p.bubble(9)
+
+    # above the accumulator exponent, no alignment shift
+    p.issue(cmac(va=2, vb=3, restart=True, vd=4))
+    p.issue(cmac(va=0, vb=1))
+    p.issue(accrd(vd=5))
+    p.observe([4, 5])
+
+    # a restart from one leaves the accumulators empty for eight full-scale products
+    p.load(6, vec(60, [(k + 1, -3 * k) if k % 2 == 0 else (0, 0) for k in range(LANES)]))
+    p.load(7, vec(60, [(0, 0) if k % 2 == 0 else (300 - k, 7 * k) for k in range(LANES)]))
+    p.drain()
+    p.issue(cmac(va=6, vb=7, restart=True, vd=8))
+    for _ in range(8):
+        p.issue(cmac(va=2, vb=3))
+    p.issue(accrd(vd=9, restart=True))
+    p.observe([8, 9])
+
+    # the same with conj and neg, and ACCLD of all-zero vectors at large exponents
+    p.issue(cmac(va=7, vb=6, restart=True, vd=8, conj=True, neg=True))
+    p.issue(cmac(va=2, vb=3, neg=True))
+    p.issue(accld(), zero(127))
+    p.issue(cmac(va=1, vb=0, conj=True))
+    p.issue(accld(restart=True, ld=10), zero(90))
+    p.issue(accld(), vec(-4, (7, -9)))
+    p.issue(accld(), zero(120))
+    p.bubble(3)
+    p.issue(accrd(vd=9, restart=True, st=10))
+    p.observe([8, 9])
+
+    # a result that underflows to zero mantissas, as a factor and as a restart operand
+    p.load(10, vec(-128, (1, 0)))
+    p.load(4, vec(127, (12345, -321)))
+    p.load(5, vec(-30, (2000, 3000)))
+    p.issue(cmul(va=10, vb=10, vd=11))
+    p.drain()
+    p.issue(cmac(va=5, vb=5, restart=True, vd=6))
+    p.issue(cmac(va=11, vb=4))
+    p.issue(cmac(va=4, vb=11, conj=True))
+    p.bubble(3)
+    p.issue(accrd(vd=7))
+    p.issue(cmac(va=4, vb=11, restart=True, vd=8))
+    p.bubble(3)
+    p.issue(cmac(va=5, vb=4))
+    p.bubble(3)
+    p.issue(accrd(vd=9, restart=True))
+    p.observe([6, 7, 8, 9, 11])
 
     # accumulator alignment by 1 to 33 and operand alignment by 1 to 40, ties and single sticky bits
     rescale_rounding(p)

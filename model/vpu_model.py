@@ -85,12 +85,11 @@ def product(a, b, conj=False, negate=False):
 
 
 class Packed:
-    __slots__ = ('mantissas', 'exponent', 'zero', 'flags')
+    __slots__ = ('mantissas', 'exponent', 'flags')
 
-    def __init__(self, mantissas, exponent, zero, flags):
+    def __init__(self, mantissas, exponent, flags):
         self.mantissas = mantissas
         self.exponent = exponent
-        self.zero = zero
         self.flags = flags
 
     def lanes(self):
@@ -102,7 +101,7 @@ def pack(values, exponent, symmetric, events=None):
     events = events if events is not None else Counter()
     if all(v == 0 for v in values):
         events['pack_zero'] += 1
-        return Packed([0] * len(values), -128, True, 0)
+        return Packed([0] * len(values), -128, 0)
 
     effective = []
     for v in values:
@@ -153,7 +152,7 @@ def pack(values, exponent, symmetric, events=None):
 
     for m in mantissas:
         assert -32768 <= m <= 32767
-    return Packed(mantissas, result_exponent, False, flags)
+    return Packed(mantissas, result_exponent, flags)
 
 
 # Vectors on the load and store ports
@@ -185,9 +184,6 @@ class Vector:
             lane = word >> (32 * k)
             lanes.append((signed(lane, 16), signed(lane >> 16, 16)))
         return cls(signed(word >> 512, 8), lanes)
-
-    def zero(self):
-        return all(i == 0 and q == 0 for i, q in self.lanes)
 
     def values(self):
         return [part for lane in self.lanes for part in lane]
@@ -283,7 +279,6 @@ class Operation:
 
         # filled in as the operation moves down the pipeline
         self.product_exponent = None
-        self.product_zero = None
         self.product_values = None
         self.store_exponent = None
         self.store_value = None
@@ -293,12 +288,12 @@ class Operation:
 class Result:
     """A packed result on its way to the register file; None fields are unknown."""
 
-    __slots__ = ('exponent', 'zero', 'lanes')
+    __slots__ = ('exponent', 'lanes', 'underflowed')
 
-    def __init__(self, exponent, zero, lanes):
+    def __init__(self, exponent, lanes, underflowed=False):
         self.exponent = exponent
-        self.zero = zero
         self.lanes = lanes
+        self.underflowed = underflowed
 
 
 # Exponent loop
@@ -333,7 +328,7 @@ class ExponentLoop:
     def step(self, kind, restart, operand, threshold):
         """One unstalled cycle with the A operation given by kind (None for none).
 
-        operand is (values, exponent, zero) for CMAC and ACCLD. Returns the
+        operand is (values, exponent) for CMAC and ACCLD. Returns the
         accumulator value to be packed as (values, exponent), or None.
         """
         events = self.events
@@ -355,14 +350,16 @@ class ExponentLoop:
                 events['pack_empty'] += 1
 
         accumulate = kind in ('CMAC', 'ACCLD')
-        nonzero = accumulate and not operand[2]
-        if accumulate and operand[2]:
+        nonzero = accumulate and any(operand[0])
+        if accumulate and not nonzero:
             events['zero_operand_restart' if restart else 'zero_operand_accumulate'] += 1
+            if not restart and self.empty:
+                events['zero_operand_into_empty'] += 1
+            if not restart and not self.empty and operand[1] > self.exponent:
+                events['zero_operand_above_exponent'] += 1
 
         if restart:
             if nonzero:
-                if not any(operand[0]):
-                    events['restart_from_unflagged_zero'] += 1
                 self.acc = list(operand[0])
                 self.exponent = operand[1]
                 self.empty = False
@@ -373,7 +370,7 @@ class ExponentLoop:
                 events['restart_to_empty'] += 1
             shift = 0
         elif nonzero:
-            values, operand_exponent, _ = operand
+            values, operand_exponent = operand
             if self.empty:
                 self.acc = list(values)
                 self.exponent = operand_exponent
@@ -460,6 +457,9 @@ class VpuModel:
         self.events = Counter()
         self.exp_file = [None] * self.entries
         self.mant_file = [None] * self.entries
+        self.underflowed = [False] * self.entries
+        self.held_writes = None
+        self.stalled_flush = None
         self.slots = [None] * (LAST_AGE + 1)
         self.loop = ExponentLoop(self.events)
         self.threshold = THRESHOLD_RESET
@@ -491,6 +491,9 @@ class VpuModel:
         # accepted in the first cycle after reset keeps its saturation mode.
         if registered_reset:
             self._reset_state()
+            if self.held_writes is not None:
+                self._write_mantissas(*self.held_writes)
+                self.held_writes = None
             if not reset and not inputs.stall and inputs.op_valid and not inputs.flush:
                 self.events['accept_at_reset_end'] += 1
         if entering:
@@ -510,8 +513,9 @@ class VpuModel:
     # reset
 
     def _enter_reset(self, stalled):
-        # Only the mantissa writes due at the end of the first reset cycle
-        # survive, and only when that cycle is not stalled.
+        # The mantissa writes that follow exponents already written complete
+        # at the end of the first reset cycle, or of the second when the
+        # first is stalled.
         pending = []
         if self.slots[2] is not None and self.slots[2].load:
             pending.append(self.slots[2])
@@ -519,7 +523,8 @@ class VpuModel:
             pending.append(self.slots[8])
         if stalled:
             if pending:
-                self.events['reset_stalled_mantissa_lost'] += 1
+                self.events['reset_stalled_mantissa_completes'] += 1
+            self.held_writes = (self.slots[8], self.slots[2])
         else:
             if pending:
                 self.events['reset_mantissa_completes'] += 1
@@ -535,6 +540,7 @@ class VpuModel:
         self.st_valid = 0
         self.status_defined = False
         self.reset_seen = True
+        self.stalled_flush = None
 
     def _reset_state(self):
         self.loop.reset()
@@ -548,6 +554,7 @@ class VpuModel:
         self.events['stall'] += 1
         if inputs.flush and inputs.op_valid:
             self.events['flush_in_stall'] += 1
+        self.stalled_flush = inputs.op_data if inputs.flush and inputs.op_valid else None
         for age, op in enumerate(self.slots):
             if op is None:
                 continue
@@ -570,6 +577,8 @@ class VpuModel:
         if inputs.op_valid and inputs.flush:
             events['flush'] += 1
         if inputs.op_valid and not inputs.flush:
+            if self.stalled_flush == inputs.op_data:
+                events['flush_dropped_in_stall'] += 1
             accepted = Operation(inputs.op_data, inputs.ld_valid, inputs.ld_data,
                                  self.symmetric, self.entries, events)
             events[f'accept_{accepted.decoded}'] += 1
@@ -577,6 +586,7 @@ class VpuModel:
                 self.symmetric = accepted.symmetric_field
         elif inputs.ld_valid:
             events['ld_valid_without_operation'] += 1
+        self.stalled_flush = None
 
         # D: exponent reads
         op = slots[1]
@@ -584,14 +594,9 @@ class VpuModel:
             if op.kind in ('CMUL', 'CMAC'):
                 ea = self.exp_file[op.va]
                 eb = self.exp_file[op.vb]
-                if ea is None or eb is None:
-                    op.product_exponent = None
-                else:
-                    op.product_exponent = ea[0] + eb[0]
-                    op.product_zero = ea[1] or eb[1]
+                op.product_exponent = None if ea is None or eb is None else ea + eb
             if op.store:
-                entry = self.exp_file[op.vs]
-                op.store_exponent = None if entry is None else entry[0]
+                op.store_exponent = self.exp_file[op.vs]
 
         # R: mantissa reads
         op = slots[2]
@@ -604,6 +609,10 @@ class VpuModel:
                 else:
                     op.product_values = [part for a, b in zip(ma, mb)
                                          for part in product(a, b, op.conj, op.neg)]
+                    if not any(op.product_values) and any(map(any, ma)) and any(map(any, mb)):
+                        self.events['zero_product_from_nonzero_sources'] += 1
+                    if self.underflowed[op.va] or self.underflowed[op.vb]:
+                        self.events['underflowed_result_as_factor'] += 1
             if op.store:
                 op.store_value = self.mant_file[op.vs]
 
@@ -641,6 +650,8 @@ class VpuModel:
                 self.flags = 0
             if op.flags & ~self.flags:
                 events['flags_raised'] += 1
+            if op.kind == 'CFG' and op.flags & ERROR_FLAG:
+                events['cfg_own_error'] += 1
             self.flags |= op.flags
 
         self.slots = [None, accepted] + slots[1:LAST_AGE]
@@ -655,31 +666,31 @@ class VpuModel:
                     if kind == 'CMAC':
                         raise ModelError(f'cycle {self.cycle}: CMAC reads undefined v{op.va} or v{op.vb}')
                 else:
-                    operand = (op.product_values, op.product_exponent, op.product_zero)
+                    operand = (op.product_values, op.product_exponent)
             elif kind == 'ACCLD':
-                operand = (op.loaded.values(), op.loaded.exponent, op.loaded.zero())
+                operand = (op.loaded.values(), op.loaded.exponent)
         packed = self.loop.step(kind if kind != 'CMUL' else 'NOP', bool(restart), operand, self.threshold)
         if op is None:
             return
         if kind == 'CMUL':
             if operand is None:
-                op.result = Result(None, None, None)
+                op.result = Result(None, None)
                 self.events['cmul_undefined_operand'] += 1
                 return
             packed = (operand[0], operand[1])
         if op.writes:
             result = pack(packed[0], packed[1], op.symmetric, self.events)
-            op.result = Result(result.exponent, result.zero, result.lanes())
+            underflowed = bool(result.flags & UNDERFLOW_FLAG) and not any(result.mantissas)
+            op.result = Result(result.exponent, result.lanes(), underflowed)
             op.flags |= result.flags
 
     def _write_exponents(self, compute, load):
         written = None
         if compute is not None and compute.writes:
-            self.exp_file[compute.vd] = (None if compute.result.exponent is None
-                                         else (compute.result.exponent, compute.result.zero))
+            self.exp_file[compute.vd] = compute.result.exponent
             written = compute.vd
         if load is not None and load.load:
-            self.exp_file[load.vl] = (load.loaded.exponent, load.loaded.zero())
+            self.exp_file[load.vl] = load.loaded.exponent
             if written == load.vl:
                 self.events['load_wins_exponent'] += 1
 
@@ -687,8 +698,10 @@ class VpuModel:
         written = None
         if compute is not None and compute.writes:
             self.mant_file[compute.vd] = compute.result.lanes
+            self.underflowed[compute.vd] = compute.result.underflowed
             written = compute.vd
         if load is not None and load.load:
             self.mant_file[load.vl] = load.loaded.lanes
+            self.underflowed[load.vl] = False
             if written == load.vl:
                 self.events['load_wins_mantissas'] += 1

@@ -115,3 +115,25 @@ standard cells with their taps over the area of the rows and passes within
 one point of 62%. The signed-off tile has 2,283.9 um2 of cells without taps
 on this core (``signoff.csv``), and its die is within the specification's
 outline goal of 3,820 um2.
+
+Sixteen entries
+---------------
+
+``VRF_ENTRIES`` went from 24 to 16 at commit ``6bceb0f``, the depth that the
+requirements give for the lane's register-file slice. The same commit adds
+each lane's zero test of its operand and the reset-release register, so the
+sweep above was run again on that RTL (``make cell-counts``,
+``cell_counts.txt``): 15,509 cells and 1,994.8 um2 of scan area at 16
+entries against 17,098 cells and 2,233.2 um2 at 24.
+
+We kept the height of 300 rows and scaled the routed cell area of the 24-entry
+tile by the scan area of the earlier sweep (1,969.4 against 2,214.0 um2),
+which gives the same width to within three sites::
+
+    2,280 um2 x 1,969.4 / 2,214.0 = 2,028 um2 of cells
+    2,028 um2 / 0.62 / 81.0 um = 40.38 um, rounded to 748 sites = 40.392 um
+
+The die is 40.392 + 2 x 0.432 = 41.256 um by 82.62 um (3,408.6 um2), and
+the top narrows by 8 x 4.968 um to 360.774 um. The clock-tree database of the
+first layout at 16 entries reads 62.51% on ``checks/utilization.tcl``
+(2,045.0 um2 of cells, taps included).

@@ -74,8 +74,6 @@ module vpu_tb;
   bit st_data_known = 1'b0;
   bit prev_rst_n = 1'b1;
   bit prev_stall = 1'b0;
-  bit prev_flush_op = 1'b0;
-  logic [63:0] prev_op_data = '0;
   logic prev_st_valid = 1'b0;
   logic [519:0] prev_st_data = '0;
 
@@ -171,12 +169,6 @@ module vpu_tb;
     if (st_data_known && $isunknown(st_data))
       violation(cycle, "st_data is unknown after a store");
 
-    // Dispatch must hold a flush raised with an operation in a stall for as
-    // long as it presents that operation. A stalled cycle ignores the
-    // operation, so a new one or none in the next cycle is allowed.
-    if (cycle > 0 && prev_flush_op && rst_n && op_valid && op_data === prev_op_data && !flush)
-      violation(cycle, "stimulus drops flush from an operation held through a stall");
-
     // Bookkeeping for the next cycle
     if (!rst_n && prev_rst_n) begin
       if (!reset_seen)
@@ -204,8 +196,6 @@ module vpu_tb;
 
     prev_rst_n = rst_n;
     prev_stall = stall;
-    prev_flush_op = stall && flush && op_valid && rst_n;
-    prev_op_data = op_data;
     prev_st_valid = st_valid;
     prev_st_data = st_data;
   endtask
