@@ -582,7 +582,7 @@ across the spine.
      - As placed
    * - tile outline (die)
      - about 50 x 102 um (5,100 um2)
-     - 46.224 x 82.62 um (3,819 um2)
+     - 41.256 x 82.62 um (3,409 um2)
    * - channels between tiles
      - 2 to 4 um, no cells (the specification allows 10 um)
      - 2.16 um, and 4.32 um east of the column
@@ -597,13 +597,12 @@ across the spine.
      - 21.6 um
    * - die
      - about 430 x 220 um
-     - 400.518 x 187.92 um (75,265 um2, against the specification's
+     - 360.774 x 187.92 um (67,797 um2, against the specification's
        76,000 um2)
 
-The tile outline first followed the derivation below from the scan netlist
-at 24 entries (``runs/sizing.rst``). That tile routed at 55.4%, so the core
-was cut to the routed cell area over 0.62 (``runs/tile_route_second.rst``). The spine grew from 16 to 21.6 um to clear
-global-route overflow at placement (``runs/placement.rst``).
+The tile's core holds its routed cell area at 62% in 300 rows
+(``runs/sizing.rst``, section Sixteen entries). The spine is 21.6 um high,
+which clears global-route overflow at placement (``runs/placement.rst``).
 
 Inside the tile the data flow runs from the spine edge outward and back. The
 pins, control and load registers come first, then the register file, the
@@ -842,10 +841,9 @@ entries gives 2,214.0 x 1.15 / 0.62 = 4,107 um2 of core, 45.360 x 90.72 um
 at about 1:2, and the first outline, a die of 46.224 x 92.34 um with the
 ring and the pin strip (``runs/sizing.rst``, section First outline). The tree and repair added less than the 15%
 allowed, and the first routed tile held 2,280 um2 of cells, 55.4% of that
-core. The outline in use holds that area at 62%, a core of 45.36 x 81.0 um
-(300 rows) in a die of 46.224 x 82.62 um (``runs/sizing.rst``, section
-Outline in use), where the utilization check reads 62.75% after the tile's
-ECO.
+core. With 16 register-file entries the outline holds the routed area
+scaled by the scan area at 62%, a core of 40.392 x 81.0 um (300 rows) in a
+die of 41.256 x 82.62 um (``runs/sizing.rst``, section Sixteen entries).
 
 Tile outline
 ~~~~~~~~~~~~
