@@ -79,7 +79,6 @@ class Packing(unittest.TestCase):
         self.assertEqual(result.mantissas[0], 0x4000)
         self.assertEqual(result.exponent, 22)
         self.assertEqual(result.flags, 0)
-        self.assertFalse(result.zero)
 
     def test_no_carry_below(self):
         self.assertTrue(carries(0x7FFF8000))
@@ -95,7 +94,7 @@ class Packing(unittest.TestCase):
 
     def test_all_zero(self):
         result = pack(ZEROS, 100, True)
-        self.assertEqual((result.exponent, result.zero, result.flags), (-128, True, 0))
+        self.assertEqual((result.mantissas, result.exponent, result.flags), ([0] * len(ZEROS), -128, 0))
 
     def test_small_values_shift_left(self):
         result = pack(values(-1, 0, 0, 1), 3, False)
@@ -117,11 +116,11 @@ class Packing(unittest.TestCase):
         self.assertEqual(result.mantissas[:2], [0x80, -0x80])
         self.assertEqual((result.exponent, result.flags), (-128, UNDERFLOW_FLAG))
         result = pack(values(1), -200, False)
-        self.assertEqual((result.mantissas[0], result.exponent, result.zero), (0, -128, False))
+        self.assertEqual((result.mantissas[0], result.exponent), (0, -128))
 
 
-def operand(first, exponent, zero=False):
-    return (values(*first), exponent, zero)
+def operand(first, exponent):
+    return (values(*first), exponent)
 
 
 class Loop(unittest.TestCase):
@@ -132,12 +131,12 @@ class Loop(unittest.TestCase):
     def test_restart_from_empty(self):
         packed = self.loop.step('CMAC', True, operand([7, -3], 4), 32)
         self.assertEqual(packed, (ZEROS, 0))
-        self.assertEqual(pack(*packed, False).zero, True)
+        self.assertEqual(pack(*packed, False).exponent, -128)
         self.assertEqual((self.loop.acc[:2], self.loop.exponent, self.loop.empty), ([7, -3], 4, False))
 
     def test_restart_from_zero_vector(self):
         self.loop.step('ACCLD', True, operand([100], 10), 32)
-        packed = self.loop.step('CMAC', True, operand([], 120, zero=True), 32)
+        packed = self.loop.step('CMAC', True, operand([], 120), 32)
         self.assertEqual((packed[0][0], packed[1]), (100, 10))
         self.assertTrue(self.loop.empty)
         self.assertEqual(self.loop.status_exponent(), 0x80)
@@ -146,7 +145,7 @@ class Loop(unittest.TestCase):
 
     def test_zero_operand_keeps_accumulators(self):
         self.loop.step('CMAC', True, operand([9], 3), 32)
-        self.loop.step('CMAC', False, operand([], 127, zero=True), 32)
+        self.loop.step('CMAC', False, operand([], 127), 32)
         self.assertEqual((self.loop.acc[0], self.loop.exponent), (9, 3))
 
     def test_alignment_ties(self):
@@ -241,7 +240,7 @@ class Timing(unittest.TestCase):
         self.assertEqual(seen[17].st_valid, 1)
         self.assertEqual(seen[17].st_data, loaded)
 
-    def test_stalled_reset_loses_mantissas(self):
+    def test_stalled_reset_keeps_whole_write(self):
         model = VpuModel(entries=16)
         old = Vector(3, [(1, 2)] * 16)
         new = Vector(-4, [(7, -7)] * 16)
@@ -254,7 +253,7 @@ class Timing(unittest.TestCase):
                   Inputs(op_valid=1, op_data=word(0, st_en=1, vs=1))] + [Inputs()] * 5
         seen = self.run_cycles(model, cycles)
         self.assertEqual(seen[15].st_valid, 1)
-        self.assertEqual(seen[15].st_data, Vector(-4, old.lanes).word())
+        self.assertEqual(seen[15].st_data, new.word())
 
     def test_error_flag_at_t_plus_10(self):
         model = VpuModel(entries=16)
