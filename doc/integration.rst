@@ -11,13 +11,13 @@ synchronizer. What the ports do cycle by cycle is binding in *Bokhtar-VPU
 interface*. These notes give what is needed to place, power, clock and time
 the block, or to build a top of one's own from sixteen tiles.
 
-The tile is signed off, both its closed database and its leakage-recovery
-ECO, from which its views are written (``runs/top_route_ninth.rst``,
-*Bokhtar-VPU leakage recovery*). The top is not. Its figures below come
-from its sixth run (``runs/top_route_sixth.rst``, commit ``5d6f00e``), which
-had a die 3.24 um narrower, a supply mesh of half the density and no
-repeater bay; the runs of the current floorplan (eighth and ninth) have not
-yet passed sign-off, and the top's leakage-recovery ECO has not run.
+The tile is signed off at 16 register-file entries, both its closed
+database and its leakage-recovery ECO, from which its views are written
+(``runs/top_route_fifteenth.rst``, *Bokhtar-VPU leakage recovery*). The
+top is not. Its outlines, tile positions and pins below are those of its
+layout on that tile, built to placement at commit ``861f69c``. Its timing,
+power and check figures still come from earlier layouts at 24 entries, and
+each names its run.
 
 Outlines
 --------
@@ -31,24 +31,27 @@ Outlines
      - Layers used
      - Obstructed in the LEF
    * - tile
-     - 46.224 x 82.62 (3,819 um2)
-     - (0.432, 1.08) to (45.792, 82.08)
+     - 41.256 x 82.62 (3,409 um2)
+     - (0.432, 1.08) to (40.824, 82.08)
      - M2 to M5 for signals, M1, M2, M4 and M5 for supplies
-     - M1 to M5 over the whole tile
+     - M1 to M5 from (0.036, 0) to (41.22, 82.476)
    * - top
-     - 399.438 x 187.92 (75,062 um2)
-     - (0.432, 0.54) to (399.006, 187.38)
+     - 360.774 x 187.92 (67,797 um2)
+     - (0.432, 0.54) to (360.342, 187.38)
      - M2 to M7 for signals, M1, M2, M5, M8 and M9 for supplies
      - M1 to M9 over the whole block
 
-The tile's outline holds its routed cells at 62% utilization, and its
-derivation is in ``runs/sizing.rst`` (section Outline in use). The top's
+The tile's figures are read from its final database and LEF view, as
+``make signoff-tile-flow`` built them at commit ``861f69c``, and the top's
+die and core from the floorplan stage of ``make signoff-top-flow`` at the
+same commit. The tile's outline holds its cells at 62% utilization, and its
+derivation is in ``runs/sizing.rst`` (section Sixteen entries). The top's
 die is the sum of what stands across it and up it
 (``flow/vpu_top/config.mk``):
 
-- width: 0.432 margin, 6.102 port column, 4.32 channel, 8 x 46.224 tiles,
+- width: 0.432 margin, 6.102 port column, 4.32 channel, 8 x 41.256 tiles,
   6 x 2.16 channels, 5.4 repeater bay, 1.08 halo and 0.432 margin, which is
-  400.518 um;
+  360.774 um;
 - height: 0.54 margin, 82.62 lower row, 21.6 spine, 82.62 upper row and
   0.54 margin, which is 187.92 um.
 
@@ -68,12 +71,12 @@ logic for that pair stands between them.
 ``flow/vpu_top/floorplan.tcl`` finds the tiles by their master, takes the
 lane from each instance's name and places the tile with ``place_macro`` as
 FIRM. A tile column's west edge is computed as the port column's east edge
-plus 4.32 um plus c x (46.224 + 2.16) um for column c, and 3.24 um more
+plus 4.32 um plus c x (41.256 + 2.16) um for column c, and 3.24 um more
 for columns 4 to 7, where the 5.4 um bay takes the place of a 2.16 um
 channel. The upper row's north edge lies on the core's north edge and the
 lower row's south edge on the core's south edge.
 
-.. list-table:: Tile positions as ``make floorplan-top`` places them at commit ``521a701``
+.. list-table:: Tile positions at the floorplan stage of ``make signoff-top-flow`` at commit ``861f69c``
    :header-rows: 1
 
    * - Tile column
@@ -81,35 +84,35 @@ lower row's south edge on the core's south edge.
      - West edge x (um)
    * - 0
      - 0, 8
-     - 9.792
+     - 10.896
    * - 1
      - 1, 9
-     - 58.176
+     - 54.288
    * - 2
      - 2, 10
-     - 106.560
+     - 97.728
    * - 3
      - 3, 11
-     - 154.944
+     - 141.120
    * - 4
      - 4, 12
-     - 206.592
+     - 187.776
    * - 5
      - 5, 13
-     - 254.976
+     - 231.216
    * - 6
      - 6, 14
-     - 303.360
+     - 274.608
    * - 7
      - 7, 15
-     - 351.744
+     - 318.048
 
 The upper row spans y = 104.76 to 187.38 um and the lower row y = 0.54 to
-83.16 um. Each tile stands 0.018 um (columns 0 to 3) or 0.042 um (columns 4
-to 7) east of its computed point, as ``place_macro`` put it. So the gaps as
-placed are 4.338 um east of the port column, 2.16 um between tiles and
-5.424 um at the bay, and 1.038 um remain from the eighth column to the
-core's east edge.
+83.16 um. ``place_macro`` puts each tile 0.018 or 0.042 um east of its
+computed point, on a multiple of 0.048 um, where the tile's M5 pins fall on
+the top's M5 tracks. The gaps as placed are 4.362 um east of the port
+column, 2.136 and 2.184 um in turn between tiles and 5.4 um at the bay, and
+1.038 um remain from the eighth column to the core's east edge.
 
 .. list-table:: Keep-outs and regions of the top
    :header-rows: 1
@@ -128,19 +131,19 @@ core's east edge.
      - the whole tile
      - the tile's LEF
    * - port column, exclusive fence for ``u_spine.u_port``
-     - x = 0.432 to 5.454 um, full height
+     - x = 0.432 to 6.534 um, full height
      - ``flow/vpu_top/floorplan.tcl``
    * - repeater bay, inclusive region
-     - x = 201.15 to 206.55 um, full height
+     - x = 182.358 to 187.758 um, full height
      - ``flow/vpu_top/floorplan.tcl``
 
-With 1.08 um of keep-out on each side, a 2.16 um channel holds wires only.
-The channel east of the column keeps about 3.2 um of rows for the repair
-buffers on the column's nets, and the bay keeps rows from x = 202.284 to
-205.47 um for its 512 ``BUFx12f`` repeaters, one for each load and store
-mantissa wire to tile columns 4 to 7, and for repair buffers. Over the
-tiles the top uses M6 and M7 for the mantissa wires and M8 and M9 for its
-supply mesh.
+With 1.08 um of keep-out on each side, a channel between tiles holds wires
+only. The column's rows run on to x = 9.774 um, so the channel east of the
+column keeps 3.24 um of rows for the repair buffers on the column's nets.
+The bay keeps 616 rows from x = 183.492 to 186.678 um for its 512
+``BUFx12f`` repeaters, one for each load and store mantissa wire to tile
+columns 4 to 7, and for repair buffers. Over the tiles the top uses M6 and
+M7 for the mantissa wires and M8 and M9 for its supply mesh.
 
 ``make check-floorplan-placed`` runs ``flow/check_floorplan.tcl`` on both
 placed levels and lists every miss before it fails. For the top it checks
@@ -161,32 +164,34 @@ of every tile (see Power).
 Pins
 ----
 
-All 198 signal pins of the tile (96 inputs, 102 outputs) are on M5 at its
-south edge, the north edge in MX, each 0.024 um wide and 0.084 um deep and
-at least 0.096 um apart. They are grouped from west to east as follows.
+All 199 signal pins of the tile (96 inputs, 103 outputs) are on M5 at its
+south edge, the north edge in MX, each 0.024 um wide and 0.084 um deep, on
+a pitch of at least 0.096 um. They are grouped from west to east as follows,
+as the tile's LEF view of ``make signoff-tile-flow`` at commit ``861f69c``
+places them.
 
-.. list-table:: Tile pins (x from the tile's west edge, in either orientation)
+.. list-table:: Tile pins (x of each pin's west edge from the tile's west edge, in either orientation)
    :header-rows: 1
 
    * - Ports
      - x (um)
    * - ``ld_mant[31:0]``, ``st_mant[31:0]``
-     - 0.960 to 7.008
+     - 0.864 to 6.912
    * - ``acc_shift``, ``opd_shift``, ``acc_keep``, ``opd_add``,
-       ``loop_mask``, ``pk_shift``, ``pk_ovf``, ``pk_sym``, ``pk_mask``,
-       ``pk_nz``, ``pk_sat``
-     - 10.176 to 18.624
+       ``loop_mask``, ``opd_zero``, ``pk_shift``, ``pk_ovf``, ``pk_sym``,
+       ``pk_mask``, ``pk_nz``, ``pk_sat``
+     - 9.120 to 17.664
    * - ``reset``, ``clk``, ``stall``
-     - 23.040 to 23.232
+     - 20.640 to 20.832
    * - ``dec_*``
-     - 24.576 to 27.648
+     - 21.888 to 24.960
    * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
-     - 41.184 to 41.952
+     - 36.768 to 37.536
 
 The top has 1,042 pins on its west edge, toward the vector memory, and 150
-on its east edge, toward dispatch and the scalar unit. The layers and
-heights below are those of the top's global placement at commit
-``521a701``, and they match the sixth run's LEF.
+on its east edge, toward dispatch and the scalar unit. The pins are placed
+with the floorplan, and the layers and heights below are those of the
+floorplan stage of ``make signoff-top-flow`` at commit ``861f69c``.
 
 .. list-table:: Top pins
    :header-rows: 1
@@ -198,12 +203,12 @@ heights below are those of the top's global placement at commit
    * - west
      - ``ld_data[255:0]``, ``st_data[255:0]`` (lanes 0 to 7)
      - M6
-     - 106.88 to 183.23, each lane in its own eighth of the upper row,
+     - 106.88 to 183.26, each lane in its own eighth of the upper row,
        lane 0 at the north
    * - west
      - ``ld_data[511:256]``, ``st_data[511:256]`` (lanes 8 to 15)
      - M4
-     - 7.82 to 83.09, the same in the lower row, lane 8 at the south
+     - 7.82 to 83.16, the same in the lower row, lane 8 at the south
    * - west
      - ``ld_valid``, ``ld_data[519:512]``, ``st_valid``,
        ``st_data[519:512]``
@@ -220,7 +225,7 @@ heights below are those of the top's global placement at commit
    * - east
      - ``clk``, ``rst_n``, ``stall``, ``flush``
      - M4
-     - 95.47 to 95.62
+     - 95.47 to 95.64
    * - east
      - ``op_valid``, ``op_data[63:0]``
      - M4
@@ -233,17 +238,18 @@ Power
 -----
 
 The supplies are ``VDD`` and ``VSS``. The tile's supply pins are its M5
-straps, 0.12 um wide, one VDD and one VSS strap every 2.976 um (15 of each)
-plus the ring's west and east sides, all running from y = 0.684 to
-82.476 um in the tile's frame. The tile's share of the static drop, 1%, is
-measured from these pins, and the signed-off tile reads 0.14%
-(``runs/tile_eco_first.rst``). So the top around it must feed every one of
+straps, 0.12 um wide, one VDD and one VSS strap every 2.976 um (13 VDD and
+14 VSS straps), and the west and east sides of its two rings. The straps and
+the outer, VDD ring run from y = 0.684 to 82.476 um in the tile's frame,
+and the inner, VSS ring from y = 0.876 to 82.284 um. The tile's share of
+the static drop, 1%, is measured from these pins, and the signed-off tile
+reads 0.14% (``runs/tile_eco_first.rst``). So the top around it must feed every one of
 these straps, within its own 2%.
 
 The top does that with an M8 and M9 mesh over the whole die
 (``flow/vpu_top/pdn.tcl``):
 
-.. list-table:: Top supply grid at commit ``521a701``
+.. list-table:: Top supply grid at the floorplan stage of ``make signoff-top-flow`` at commit ``861f69c``
    :header-rows: 1
 
    * - Layer
@@ -284,9 +290,9 @@ within a 16 um pad.
      - 29.52 + 43.2 j, j = 0 to 3
      - 36
    * - VSS
-     - 26.032 + 43.2 i, i = 0 to 8
+     - 26.032 + 43.2 i, i = 0 to 7
      - 7.92 + 43.2 j, j = 0 to 4
-     - 45
+     - 40
 
 The SoC's grid must provide the following:
 
@@ -468,10 +474,8 @@ and acceptance, and Cases):
   be one cycle long and acts in stalled cycles too.
 - While ``rst_n`` is low, in cycles x to x+L-1, no operation is accepted.
   The first can be accepted in x+L, with its load in the same cycle.
-- Dispatch keeps ``stall`` low in cycle x, the first cycle of a reset.
-  With ``stall`` high there, a mantissa write that belongs to an exponent
-  written at the end of the last unstalled cycle is lost, and that register
-  is left with a new exponent over old mantissas.
+- ``stall`` may be high or low in any cycle of a reset. Every register is
+  left with one write whole.
 - ``st_valid`` is low from x+1 until the first store accepted after the
   reset, and ``status`` reads 0x0080 from x+2. The register file, the
   exponent file and ``st_data`` are not reset.
@@ -482,7 +486,7 @@ and acceptance, and Cases):
 - ``flush`` is sampled only in unstalled cycles and cancels only the
   operation presented in that cycle. To cancel an operation presented
   during a stall, dispatch holds ``flush`` high with it until the first
-  unstalled cycle.
+  unstalled cycle. A flush dropped before then has no effect.
 - ``ld_valid`` and ``ld_data`` belong to the operation accepted in the same
   cycle. A load use without ``ld_valid``, or ``ld_valid`` without a load
   use, sets the operation error flag in ``status``.

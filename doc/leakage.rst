@@ -44,39 +44,38 @@ Leakage is the flow's own report of the same session (OpenSTA
 SPEF), before and after the swaps. The Vt shares are from
 ``flow/vt_report.py`` on the netlists before and after, standard cells only.
 
-.. list-table:: Lane tile, ``make leakage-tile`` inside ``make signoff`` at commits ``628d287`` and ``58d6e8f``
+.. list-table:: Lane tile, ``make leakage-tile`` inside ``make signoff`` at commit ``6bceb0f`` (fifteenth run)
    :header-rows: 1
 
    * - Figure
      - Closed tile
      - After the ECO
    * - leakage at TT (0.7 V, 25 C)
-     - 34.44 uW
-     - 11.03 uW
+     - 27.38 uW
+     - 9.74 uW
    * - leakage at SS (0.63 V, 100 C)
-     - 248.46 uW
-     - 105.39 uW
+     - 203.87 uW
+     - 91.33 uW
    * - SLVT, by count and by area
-     - 2,416 (14.5%), 268.9 um2 (11.8%)
-     - 214 (1.3%), 26.8 um2 (1.2%)
+     - 1,941 (12.9%), 215.4 um2 (10.6%)
+     - 244 (1.6%), 29.6 um2 (1.5%)
    * - LVT
-     - 3,106 (18.6%), 795.0 um2 (34.8%)
-     - 2,174 (13.0%), 705.8 um2 (30.9%)
+     - 2,606 (17.3%), 670.9 um2 (33.0%)
+     - 1,798 (11.9%), 596.9 um2 (29.4%)
    * - RVT
-     - 11,163 (66.9%), 1,220.0 um2 (53.4%)
-     - 14,297 (85.7%), 1,551.4 um2 (67.9%)
+     - 10,505 (69.8%), 1,144.1 um2 (56.3%)
+     - 13,010 (86.4%), 1,403.9 um2 (69.1%)
    * - worst setup at SS, TT, FF (functional)
-     - +8.54, +82.32, +123.02 ps
-     - +5.89, +82.43, +123.12 ps
+     - +1.41, +76.95, +121.63 ps
+     - +1.65, +77.17, +121.87 ps
    * - worst hold at SS, TT, FF
-     - +22.75, +11.56, +3.62 ps
-     - +22.75, +11.56, +3.62 ps
+     - +26.48, +15.44, +8.32 ps
+     - +25.66, +14.86, +8.32 ps
 
-3,363 cells were swapped (1,973 of them from SLVT to RVT) and 368 swaps
-taken back; 2,014 cells on clock nets were held. The same stage gave the
-same figures on the earlier build of commit ``46fd39f``, and
-``repair_timing -recover_power``, tried once alone on that build outside
-the flow, resized 819 cells for 16% less leakage at TT, against 68% here.
+2,662 cells were swapped (1,540 of them from SLVT to RVT) and 371 swaps
+taken back; 1,701 cells on clock nets were held. The closed tile meets
+setup by only 1.41 ps at SS, so that is the setup floor of every pass, and
+the swaps still remove 64% of its leakage at TT.
 
 The top's leakage-recovery ECO (``make leakage-top``) runs the same script
 on the top's closed database, with the tiles' views after their own ECO

@@ -460,6 +460,36 @@ area the standard-cell area in um2 without taps and fill.
      - 876 (11th pass)
      -
      - ``top_route_fourteenth.rst``
+   * - tile, fifteenth run: ``make signoff`` from an empty ``build/`` at ``6bceb0f`` (16 entries), sign-off runs with the vectors of ``2869178``
+     - tile
+     - sign-off, leakage-recovery ECO (SIGNOFF PASS at both configurations)
+     - +0.002
+     - 0
+     - 0.008
+     - 0
+     - 0
+     - 2,030
+     - ``top_route_fifteenth.rst``
+   * - top, fifteenth run: placement at ``6bceb0f`` (stopped, FLW-1033)
+     - top
+     - global placement, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``top_route_fifteenth.rst``
+   * - top, fifteenth run: ``make signoff-top-flow`` at ``861f69c``
+     - top
+     - detailed route, 10 violations after 25 passes (running)
+     -
+     -
+     -
+     - 0
+     - 10
+     -
+     - ``top_route_fifteenth.rst``
 
 Records that decided something without a layout: ``sizing.rst`` (cell
 counts and the register-file depth) and ``bench.rst`` (throughput window and
