@@ -227,7 +227,7 @@ if {$design eq "vpu_top"} {
     if {$repeaters != $::env(MANTISSA_REPEATERS)} {
       miss "$repeaters repeaters in the bay, not $::env(MANTISSA_REPEATERS)"
     } elseif {$outside == 0} {
-      pass [format "%d repeaters inside the bay, %.2f um wide" $repeaters [um [$bay_box dx]]]
+      pass [format "%d repeaters inside the bay, %.2f um wide" $repeaters [um [$bay_box getDX]]]
     }
   }
 }
@@ -257,10 +257,13 @@ if {$plain > 0} {
 } else {
   pass "$scan scan flops, none without scan"
 }
-# Each chain is traced from its scan_in port: through port buffers, from a
-# flop's QN to the one scan input on that net, and at the top through a
-# tile from its scan_in pin to the scan_out pin of the same index, until a
-# buffer or net reaches the chain's scan_out port.
+# Each chain is traced from its scan_in port: through the buffers that
+# repair strings on a port's or a tile's scan net, from a flop's QN to the
+# one scan input on that net, and at the top through a tile from its
+# scan_in pin to the scan_out pin of the same index, until a buffer or net
+# reaches the chain's scan_out port. A QN net also drives functional logic,
+# so a buffer on it is followed only where its buffers lead to a scan input,
+# a tile's scan_in pin or a scan_out port.
 proc scan_out_behind {net} {
   foreach bterm [$net getBTerms] {
     if {[string match scan_out* [$bterm getName]]} {
@@ -268,6 +271,25 @@ proc scan_out_behind {net} {
     }
   }
   return ""
+}
+proc scan_behind {net depth} {
+  if {[scan_out_behind $net] ne ""} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI" || ([[$inst getMaster] isBlock] && [string match scan_in* $pin])} {
+      return 1
+    }
+    if {$depth < 20 && $pin eq "A" && [string match BUF* [[$inst getMaster] getName]]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL" && [scan_behind $out [expr {$depth + 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
 }
 set traced 0
 set chain_lengths {}
@@ -280,6 +302,7 @@ for {set chain 0} {$chain < $chains_wanted} {incr chain} {
   set net [$bterm getNet]
   set flops 0
   set end ""
+  set kind port
   for {set step 0} {$step < 100000 && $end eq ""} {incr step} {
     set end [scan_out_behind $net]
     if {$end ne ""} {
@@ -295,7 +318,7 @@ for {set chain 0} {$chain < $chains_wanted} {incr chain} {
         lappend next [list tile [[$inst findITerm "scan_out\[$index\]"] getNet]]
       } elseif {[string match BUF* [[$inst getMaster] getName]] && $pin eq "A"} {
         set out [[$inst findITerm Y] getNet]
-        if {$out ne "NULL" && ([scan_out_behind $out] ne "" || $step == 0)} {
+        if {$out ne "NULL" && ($kind in {port buffer tile} || [scan_behind $out 0])} {
           lappend next [list buffer $out]
         }
       }
