@@ -98,6 +98,16 @@ congestion boxes of one track each beside the port column (x = 5.1 to
 Detailed route converged slowly: 13,425 violations after the first pass,
 29 after the 15th and 10 from the 25th on.
 
+``make check-floorplan-placed`` on both placed levels first stopped at the
+bay's width (``Invalid method`` on a ``dbBox``), and its chain tracer then
+broke every top chain on the buffers that repair had put on the scan nets.
+With the script of ``a9e164e`` both levels hold their floorplan targets::
+
+    ok    tile orientations checked, widest channel 5.40 um, spine 21.60 um high
+    ok    512 repeaters inside the bay, 5.40 um wide
+    ok    32 scan chains traced from scan_in to scan_out, 34 to 48 flops of this level each
+    vpu_top: floorplan targets held
+
 Not run
 -------
 
