@@ -82,8 +82,10 @@ On the trial it then read::
     [INFO FLW-1081] 1 gates that drive only column cells moved to the column.
     [INFO FLW-1034] 50 band copies of 1 shared gates on the column's band nets, 30 idle buffers removed.
 
-and placement ended at -39 ps of setup at SS with ideal clocks (release
-1.0's placement: -60 ps), the worst path ``stall`` into ``load_q[296]``.
+and the trial's placement ended at -39 ps of setup at SS with ideal
+clocks. The run's own placement on the routed tile's views ended at
+-57 ps (release 1.0's: -60 ps), the worst path ``stall`` into
+``load_q[295]`` (``vpu_top_place_timing.txt``).
 The rest of ``make signoff`` ran on without a top, so the top's flow was
 started again with ``make signoff-top-flow`` in the same clone at
 ``861f69c``, from placement.
