@@ -482,12 +482,12 @@ area the standard-cell area in um2 without taps and fill.
      - ``top_route_fifteenth.rst``
    * - top, fifteenth run: ``make signoff-top-flow`` at ``861f69c``
      - top
-     - detailed route, 10 violations after 25 passes (running)
+     - detailed route, 6 violations after 43 passes (running)
      -
      -
      -
      - 0
-     - 10
+     - 6
      -
      - ``top_route_fifteenth.rst``
 

@@ -98,7 +98,21 @@ congestion boxes of one track each beside the port column (x = 5.1 to
     [WARNING GRT-0115] Global routing finished with congestion.
 
 Detailed route converged slowly: 13,425 violations after the first pass,
-29 after the 15th and 10 from the 25th on.
+29 after the 15th, 10 from the 25th and 6 from the 39th on. The router
+then worked through "stubborn tiles" iterations of up to 15 minutes each
+on two of its eight threads, so at the default end iteration of 64 it
+would run several more hours::
+
+    [INFO DRT-0195] Start 43rd stubborn tiles iteration.
+        Completing 60% with 6 violations.
+        elapsed time = 00:15:23, memory = 14547.84 (MB).
+
+The first 25 passes took about two hours. The ECO on the routed database
+runs a detailed route of its own, so the next route of the top should end
+its detailed route early
+(``ROUTE_END_ITERATION``) and leave the few markers to the ECO's own
+detailed route, which cleared 7 markers on release 1.0's top. That has not
+been tried.
 
 ``make check-floorplan-placed`` on both placed levels first stopped at the
 bay's width (``Invalid method`` on a ``dbBox``), and its chain tracer then

@@ -49,7 +49,7 @@ that layout missed slew on 78 pins and flat timing by 45 ps at SS
 | Top outline | at most 76,000 um2 | 360.774 x 187.92 um, 67,797 um2, built to placement | `make floorplan-top` at `861f69c` |
 | Channels | at most 10 um | 2.16 um between tiles, 4.32 um east of the port column, 5.40 um at the repeater bay (the widest) | `make check-floorplan-placed` (script of `a9e164e`) on both levels placed at `861f69c` |
 | Layers | tile M1 to M5, top M1 to M7, M8 and M9 for supplies | tile routed within M2 to M5 | tile `signoff` |
-| Routing | no router marker, DRC or LVS error | tile 0 markers, DRC and LVS clean; top in detailed route | tile `signoff` (`make signoff` at `6bceb0f`, sign-off runs with the vectors of `2869178`) |
+| Routing | no router marker, DRC or LVS error | tile 0 markers, DRC and LVS clean; top in detailed route, 6 markers after 43 passes | tile `signoff` (`make signoff` at `6bceb0f`, sign-off runs with the vectors of `2869178`) |
 | Global route | no overflow | tile 0; top 0 in its final report, with 5 single-track congestion boxes beside the port column | `make route-top` at `861f69c` |
 | Scan | full scan, chains by location | tile 4 chains of 342 flip-flops, the shift simulation passes on the tile's final netlist; top 32 chains of 34 to 48 of its own flip-flops traced at placement, each through its tiles; the shift simulation through both levels not yet run | `checks/scan_shift tile` on the tile's views at `6bceb0f`, `make check-floorplan-placed` |
 | Vt mix after the recovery ECO | SLVT at most 25%, RVT at least 35% | tile 1.6% SLVT and 86.4% RVT of cells (12.9% and 69.8% before the ECO) | `flow/vt_report.py` in `make leakage-tile`, `make signoff` at `6bceb0f`, sign-off runs with the vectors of `2869178`, [doc/leakage.rst](doc/leakage.rst) |
