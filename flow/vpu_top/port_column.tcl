@@ -65,4 +65,34 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 926 "Fenced $fenced port buffers and moved $moved cells to their pins' heights."
 
+# The port registers go to their pins' heights too. Global placement draws
+# them towards the spine, where the tiles' mantissa pins face, and with the
+# gates that column_chains.tcl then sets beside them the column's rows from
+# 40 to 140 um were 95% full while its ends held about 30%; the detailed
+# router spent over 40 passes there (runs/top_route_fifteenth.rst). The
+# lanes' pin bands run from the row's far edge towards the spine in the
+# order of their tiles from west to east, so what a load wire gains in
+# height it crosses fewer tiles. The register keeps its x.
+set registers 0
+foreach inst [$group getInsts] {
+  if {![[$inst getMaster] isSequential]
+      || ![regexp {^u_spine\.u_port\.(load_q|st_data)\\?\[([0-9]+)\\?\]} [$inst getName] -> kind bit]} {
+    continue
+  }
+  set port [expr {$kind eq "load_q" ? "ld_data" : "st_data"}]
+  set bterm [$block findBTerm "$port\[$bit\]"]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 1082 "No port $port\[$bit\] for the register [$inst getName]."
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  lassign [$inst getLocation] x y
+  $inst setLocation $x [expr {$pin_y - [[$inst getMaster] getHeight] / 2}]
+  incr registers
+}
+if {$registers != 1040} {
+  utl::error FLW 1083 "Moved $registers port registers to their pins' heights, where the ports have 1,040."
+}
+utl::info FLW 1084 "Moved $registers port registers to their pins' heights."
+
 global_connect
