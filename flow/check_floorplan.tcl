@@ -261,9 +261,10 @@ if {$plain > 0} {
 # repair strings on a port's or a tile's scan net, from a flop's QN to the
 # one scan input on that net, and at the top through a tile from its
 # scan_in pin to the scan_out pin of the same index, until a buffer or net
-# reaches the chain's scan_out port. A QN net also drives functional logic,
-# so a buffer on it is followed only where its buffers lead to a scan input,
-# a tile's scan_in pin or a scan_out port.
+# reaches the chain's scan_out port. A scan net may also drive functional
+# logic, through buffers of its own once repair has split it, so a buffer is
+# followed only where its buffers lead to a scan input, a tile's scan_in pin
+# or a scan_out port.
 proc scan_out_behind {net} {
   foreach bterm [$net getBTerms] {
     if {[string match scan_out* [$bterm getName]]} {
@@ -318,7 +319,7 @@ for {set chain 0} {$chain < $chains_wanted} {incr chain} {
         lappend next [list tile [[$inst findITerm "scan_out\[$index\]"] getNet]]
       } elseif {[string match BUF* [[$inst getMaster] getName]] && $pin eq "A"} {
         set out [[$inst findITerm Y] getNet]
-        if {$out ne "NULL" && ($kind in {port buffer tile} || [scan_behind $out 0])} {
+        if {$out ne "NULL" && [scan_behind $out 0]} {
           lappend next [list buffer $out]
         }
       }
