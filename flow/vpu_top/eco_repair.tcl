@@ -31,6 +31,7 @@ if {[info commands repair_timing_default] eq ""} {
 source [file join $script_dir mantissa_layers.tcl]
 source [file join $script_dir mantissa_slew.tcl]
 source [file join $script_dir tile_obstructions.tcl]
+source [file join $script_dir detours.tcl]
 if {[info commands set_routing_layers_default] eq ""} {
   rename set_routing_layers set_routing_layers_default
   proc set_routing_layers {args} {
@@ -85,6 +86,7 @@ if {[info commands repair_design_column] eq ""} {
     # of every wire it has not touched
     if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR)} {
       mantissa_mid_repeaters
+      move_detours
     }
     set block [ord::get_db_block]
     set restored 0
