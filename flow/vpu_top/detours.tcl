@@ -118,8 +118,8 @@ proc move_detours {} {
     utl::info FLW 1085 [format "%s (%s) moved from (%.1f, %.1f) to (%.1f, %.1f) um, %.1f um shorter." \
       [$inst getName] [$master getName] [expr {[lindex $here 0] / double($dbu)}] [expr {[lindex $here 1] / double($dbu)}] \
       [expr {$tx / double($dbu)}] [expr {$ty / double($dbu)}] [expr {$gain / double($dbu)}]]
-    $inst setLocation [expr {$tx - [$master getWidth] / 2}] [expr {$ty - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$tx - [$master getWidth] / 2}] [expr {$ty - [$master getHeight] / 2}]
     incr moved
     set gained [expr {$gained + $gain}]
   }
