@@ -117,20 +117,21 @@ ECO_FAST_GATES ?= u_cmul.u_pair_gate/u_icg
 backend_tile_eco := $(backend)/vpu_tile/results/asap7/vpu_tile/eco
 backend_top_eco := $(backend)/vpu_top/results/asap7/vpu_top/eco
 
-# $(call backend_eco,LEVEL,SDC,LATE_GATES,SCRIPT,SETTINGS) runs the ECO
-# script on a level's routed database, then the final stage on its result
+# $(call backend_eco,LEVEL,SDC,LATE_GATES,SCRIPT,SETTINGS[,FROM,TO]) runs the
+# ECO script on the final database of a level's variant FROM (base), then
+# the final stage on its result, into the variant TO (eco)
 define backend_eco
-	rm -rf $(backend)/$(1)/results/asap7/$(1)/eco
-	mkdir -p $(backend)/$(1)/results/asap7/$(1)/eco
-	cp $(backend)/$(1)/results/asap7/$(1)/base/6_final.odb $(backend)/$(1)/results/asap7/$(1)/eco/6_eco_input.odb
-	cp $(backend)/$(1)/results/asap7/$(1)/base/6_final.sdc $(backend)/$(1)/results/asap7/$(1)/eco/6_eco_input.sdc
-	cp $(backend)/$(1)/results/asap7/$(1)/base/6_final.spef $(backend)/$(1)/results/asap7/$(1)/eco/6_eco_input.spef
-	$(call backend_orfs,$(1),$(2)) FLOW_VARIANT=eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	rm -rf $(backend)/$(1)/results/asap7/$(1)/$(or $(7),eco)
+	mkdir -p $(backend)/$(1)/results/asap7/$(1)/$(or $(7),eco)
+	cp $(backend)/$(1)/results/asap7/$(1)/$(or $(6),base)/6_final.odb $(backend)/$(1)/results/asap7/$(1)/$(or $(7),eco)/6_eco_input.odb
+	cp $(backend)/$(1)/results/asap7/$(1)/$(or $(6),base)/6_final.sdc $(backend)/$(1)/results/asap7/$(1)/$(or $(7),eco)/6_eco_input.sdc
+	cp $(backend)/$(1)/results/asap7/$(1)/$(or $(6),base)/6_final.spef $(backend)/$(1)/results/asap7/$(1)/$(or $(7),eco)/6_eco_input.spef
+	$(call backend_orfs,$(1),$(2)) FLOW_VARIANT=$(or $(7),eco) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 		ECO_SETUP_MARGIN=$(eco_setup_margin_$(1)) ECO_REPAIR=$(ECO_REPAIR) \
 		ECO_LATE_GATES='$(3)' ECO_LATE_CELL=$(ECO_LATE_CELL) $(5) \
 		run RUN_SCRIPT=$(CURDIR)/$(4) RUN_LOG_NAME_STEM=6_eco
-	cp $(backend)/$(1)/results/asap7/$(1)/eco/6_1_fill.sdc $(backend)/$(1)/results/asap7/$(1)/eco/5_route.sdc
-	$(call backend_orfs,$(1),$(2)) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	cp $(backend)/$(1)/results/asap7/$(1)/$(or $(7),eco)/6_1_fill.sdc $(backend)/$(1)/results/asap7/$(1)/$(or $(7),eco)/5_route.sdc
+	$(call backend_orfs,$(1),$(2)) FLOW_VARIANT=$(or $(7),eco) do-6_final.sdc do-6_report do-gds
 endef
 
 $(backend_tile)/eco.sum: flow/eco_repair.tcl FORCE | $(backend_tile)/final.done
@@ -221,7 +222,13 @@ $(backend_top)/final.done: $(backend_top)/final.sum
 	cp $< $@
 final-top: $(backend_top)/final.done
 
-# The same ECO on the routed top, whose tree and route stages repair no
+# The same ECO on the routed top, in two rounds, the second on the first's
+# routed result: the first moves cells off their detours
+# (flow/vpu_top/detours.tcl) after its repair, whose timer still reads the
+# detours' wires, and the second repairs on the wires routed without them.
+# On the sixteenth run one round ended at -38 ps at SS, on paths that the
+# first round's repair had left while the detour set its worst slack
+# (runs/top_route_sixteenth.rst). The tree and route stages repair no
 # setup or slew: on the third route, global route's parasitics gave the
 # spine's pk_mask paths into the eastern tiles -712 ps, where the tree's
 # placement estimate gave +30 ps (runs/top_route_third.rst). No clock gate
@@ -247,11 +254,14 @@ $(backend_top)/eco.sum: flow/eco_repair.tcl flow/vpu_top/eco_repair.tcl flow/vpu
 		flow/vpu_top/detours.tcl FORCE \
 		| $(backend_top)/final.done
 	$(call checksum,$(ECO_HOLD_MARGIN) $(ECO_TOP_SETUP_MARGIN) $(ECO_REPAIR) $(ECO_TOP_LATE_GATES) $(ECO_LATE_CELL) \
-		$(eco_top_settings) $(mantissa_settings) $(top_grt_settings),$(backend_top)/final.done)
+		$(eco_top_settings) $(mantissa_settings) $(top_grt_settings) rounds=base:eco_first:eco,$(backend_top)/final.done)
 $(backend_top)/eco.done: $(backend_top)/eco.sum
 	$(call backend_eco,vpu_top,$(TOP_SDC),$(ECO_TOP_LATE_GATES),flow/vpu_top/eco_repair.tcl,\
 		ROUTE_ALLOW_CONGESTION=1 $(eco_top_settings) $(mantissa_settings) \
-		$(top_grt_settings))
+		$(top_grt_settings),base,eco_first)
+	$(call backend_eco,vpu_top,$(TOP_SDC),$(ECO_TOP_LATE_GATES),flow/vpu_top/eco_repair.tcl,\
+		ROUTE_ALLOW_CONGESTION=1 $(eco_top_settings) $(mantissa_settings) \
+		$(top_grt_settings),eco_first,eco)
 	cp $< $@
 eco-top: $(backend_top)/eco.done
 
