@@ -14,10 +14,13 @@ the block, or to build a top of one's own from sixteen tiles.
 The tile is signed off at 16 register-file entries, both its closed
 database and its leakage-recovery ECO, from which its views are written
 (``runs/top_route_fifteenth.rst``, *Bokhtar-VPU leakage recovery*). The
-top is not. Its outlines, tile positions and pins below are those of its
-layout on that tile, built to placement at commit ``861f69c``. Its timing,
-power and check figures still come from earlier layouts at 24 entries, and
-each names its run.
+top is not. Its views come from its leakage-recovery ECO of the sixteenth
+run (``make place-top`` to ``make views-top`` at commit ``d2e7b58``), which
+misses setup at SS by 2.8 ps on three paths from ``stall`` into the port
+column, and slew by 7 ps on one pin in the spine
+(``runs/top_route_sixteenth.rst``). The outlines, tile positions, pins,
+timing, power and checks below are those of that layout unless a figure
+names another run.
 
 Outlines
 --------
@@ -304,16 +307,18 @@ The SoC's grid must provide the following:
   SoC's own drop down to the points comes on top of the block's 3% and
   belongs to the SoC's budget;
 - the current, about 151 mA at TT on the sustained workload, or 4.2 mA a
-  VDD bump and 3.4 mA a VSS bump on average (an estimate from the sixth
-  run's 105.8 mW at 0.70 V, each tile counted at its own 5.85 mW).
+  VDD bump and 3.8 mA a VSS bump on average (sign-off's 105.9 mW at
+  0.70 V on the sixteenth run's closed top, 89.1 mW of it in the sixteen
+  tiles, each timed and powered by its own views).
 
 A coarser array has not been analysed. The specification's scaling gives about 1.9%
 at a 64.8 um pitch (*Bokhtar-VPU specification*, section Power grid).
 
-In the sixth run, with M8 at a 10.8 um pitch and M9 at 21.6 um and the same
-bumps, the top's drop was 13.8 mV on VDD (1.97% of 0.70 V) and 12.6 mV on
-VSS (1.80%), against its 2% (``runs/top_route_sixth.rst``). The denser mesh
-of commit ``521a701`` has not been measured yet.
+With these bumps the top's static drop at TT on the workload was 7.8 mV on
+VDD (1.11% of 0.70 V) and 8.5 mV on VSS (1.22%), against its 2%
+(sign-off of the sixteenth run's closed top). With M8 at twice this
+pitch and M9 at twice its pitch, the sixth run had read 1.97% and 1.80%
+(``runs/top_route_sixth.rst``).
 
 Clock
 -----
@@ -353,17 +358,19 @@ arc its latest, and the top balances the midpoint.
      - 149.0
      - 116.0
 
-In the sixth run the eight taps arrived within 23 ps of each other at SS.
-The top's own registers saw the clock 413 to 448 ps after the ``clk`` pin
-(mean 430 ps) and the tiles' registers 475 to 498 ps, so the skew across
-both levels was 85 ps at SS and 56 ps at FF (``runs/top_route_sixth.rst``).
-The full table is in *Bokhtar-VPU specification*, section Clocking. The
-bay moves tile columns 4 to 7 and their taps 3.24 um east, so these figures
-will change with the next run.
+On the sixteenth run's closed top, sign-off read the clock at the top's
+own registers a mean 445 ps after the ``clk`` pin at SS (338 ps at TT,
+277 ps at FF), 76 ps of skew among them at SS, and the registers on port
+paths within 38.6 ps of the mean (the limit is 58.8 ps). Flat timing of
+both levels, which also sees the tiles' registers, gives the skew across
+both in its reports (``build/checks/flat_timing``); it was not tabulated
+for this run. The sixth run's table, before the repeater bay moved tile
+columns 4 to 7 and their taps 3.24 um east, is in *Bokhtar-VPU
+specification*, section Clocking.
 
 The top's own Liberty views also carry clock-tree arcs on ``clk``, but in
-the sixth run's views the min arc is larger than the max arc (396 and
-304 ps at SS), which is not yet explained. Until it is, the SoC should
+the sixteenth run's views the min arc is larger than the max arc (379 and
+282 ps at SS), which is not yet explained. Until it is, the SoC should
 balance against the arrival figures above and not against those arcs.
 
 A top of one's own must bring each tile's ``clk`` pin so far ahead of its
@@ -376,7 +383,8 @@ Port budgets
 The port delays of both levels count from the mean clock arrival at that
 level's own registers (``at_mean_arrival`` from the sign-off command's
 ``sdc.tcl``, which names the register clock pin nearest the mean as the
-reference). At the top that is 430 ps after ``clk`` at SS in the sixth run.
+reference). At the top that is 445 ps after ``clk`` at SS on the sixteenth
+run.
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded
 with 10 fF. Setup uncertainty is 35 ps and hold uncertainty 10 ps, with a
 5% derate on cells and nets. Every minimum delay is 0.
@@ -452,13 +460,14 @@ in *Bokhtar-VPU specification*, section Port budgets of the tile.
      - out
      - 530
 
-The signed-off tile meets its budgets with +8.5 ps of setup at SS and
-+3.6 ps of hold at FF (``runs/tile_eco_second.rst``). The sixth run's top
-missed setup at SS by 54.4 ps, on ``rst_n`` and ``stall`` into the port
-column's clock-gate enables, and met it at TT (+37.1 ps) and FF
-(+86.6 ps), with hold met at every corner (+9.8 ps at FF). Timed flat
-across both levels it gave -124 ps of setup at SS on the same paths
-(``runs/top_route_sixth.rst``).
+The signed-off tile meets its budgets with +1.4 ps of setup at SS and
++8.3 ps of hold at FF (``runs/top_route_fifteenth.rst``). The sixteenth
+run's closed top missed setup at SS by 3.1 ps on five paths from
+``stall`` into the port column's registers (2.8 ps on three after its
+leakage-recovery ECO), and met it at TT (+86.2 ps) and FF (+122.9 ps),
+with hold met at every corner (+10.0 ps at FF). Timed flat across both
+levels it gave -63 ps of setup at SS, from ``pk_mask`` in the spine into
+the tiles' ``n3_shift`` (``runs/top_route_sixteenth.rst``).
 
 Reset, stall and flush at the ports
 -----------------------------------
@@ -516,14 +525,14 @@ placement.
      - chain k takes the k-th quarter of the tile's flip-flops by x, runs
        north along the west half of that quarter and back south along the
        east half, and ends on a reset flip-flop near ``scan_out[k]``
-     - 404 to 406, 1,622 in all (``runs/tile_route_fourth.rst``)
+     - 342 each, 1,368 in all (``runs/top_route_fifteenth.rst``)
    * - top
      - 32
      - chain k runs from ``scan_in[k]`` through segment k of the top's own
-       1,612 flip-flops (cut by x into 32 segments of up to 51, the port
+       1,522 flip-flops (cut by x into 32 segments of 34 to 48, the port
        column first, each swept in bands of two rows), then through tile
        chain k mod 4 of lane k/4 and of lane k/4 + 8, to ``scan_out[k]``
-     - up to 863, 27,564 in all (``runs/top_route_sixth.rst``)
+     - up to 732, 23,410 in all (``runs/top_route_sixteenth.rst``)
 
 For example, top chain 13 runs through segment 13, then chain 1 of lane 3
 and chain 1 of lane 11. Each scan port has its own buffer at the pin.
@@ -581,8 +590,8 @@ tile's view with a 5% derate derates its clock-to-output arcs as cell
 delays, but not its checks: at SS the tile's view gave ``pk_shift[3]`` a
 setup check 38 ps smaller than the tile's netlist gives it flat
 (``runs/top_route_fourteenth.rst``). Paths into the tiles are therefore
-judged by the project's flat timing, which misses at SS on the release
-run (-45 ps). The SDC views source
+judged by the project's flat timing, which misses at SS on the sixteenth
+run (-63 ps). The SDC views source
 ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so a timer that reads them
 needs that file or an explicit reference pin in its place.
 
@@ -607,43 +616,43 @@ from its own leakage-recovery ECO.
 What was checked
 ----------------
 
-.. list-table:: Checks on the delivered levels, ``make signoff`` from an empty ``build/`` at ``86def55`` (``runs/top_route_fourteenth.rst``)
+.. list-table:: Checks on the delivered levels: the tile from ``make signoff`` at ``6bceb0f`` (``runs/top_route_fifteenth.rst``), the top from its sixteenth run (``runs/top_route_sixteenth.rst``)
    :header-rows: 1
 
    * - Check
      - Tile
      - Top
    * - whole ``signoff`` run, closed database
-     - SIGNOFF PASS, 28 checks
-     - SIGNOFF OPEN, 28 checks passed, slew open
+     - SIGNOFF PASS, 27 checks
+     - SIGNOFF FAIL: 27 checks passed, setup at SS failed, slew open
    * - whole ``signoff`` run, leakage-recovery ECO
-     - SIGNOFF PASS, 29 checks
-     - the closing run's outcome in its record
+     - SIGNOFF PASS, 28 checks
+     - as the closed top, see its record
    * - DRC and LVS, the top's GDS with the tile's merged
      - clean
      - clean
    * - setup at SS, hold at FF (closed)
-     - +8.5 ps, +3.6 ps
-     - +8.0 ps, +9.6 ps
+     - +1.4 ps, +8.3 ps
+     - -3.1 ps (5 endpoints), +10.0 ps
    * - slew, 0.32 ns at SS
      - met
-     - 78 pins over, all far ends of the column's mantissa segments
+     - 1 pin over (0.327 ns), a spine buffer on ``acc_shift[2]``
    * - static IR drop
      - 0.14%
-     - 1.20%
+     - 1.22%
    * - flat timing across both levels, after both ECOs
      -
-     - setup -45 ps at SS, +80 ps at TT, +126 ps at FF; hold met at every
-       corner
+     - functional setup -63 ps at SS, +66 ps at TT, +107 ps at FF; shift
+       met at every corner; hold met at every corner in both modes; all
+       23,410 registers clocked
    * - scan shift through every chain
      - 4 chains
-     - 32 chains, 27,564 flip-flops
+     - 32 chains, 23,410 flip-flops
 
 The following was not checked:
 
-- the top through a whole sign-off that passes: it misses slew on 78
-  pins (``runs/top_route_fourteenth.rst``);
-- the floorplan check on the top with the repeater bay;
+- the top through a whole sign-off that passes: it misses setup at SS by
+  3.1 ps and slew on one pin (``runs/top_route_sixteenth.rst``);
 - the top's views in any SoC, and the clock-tree arcs of its Liberty views;
 - current density at the source points and in the mesh, which sign-off
   reports but does not judge, and any bump array other than the one above;

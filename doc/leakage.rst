@@ -83,51 +83,49 @@ at each corner. On the tenth run, whose closed top missed setup, the
 script let every cell use slack down to that worst, and an output path
 that met came to miss by 9.7 ps; since then, where the start misses, no
 endpoint that met may come to miss (``runs/top_route_tenth.rst``). The
-closed top of the closing run meets setup, so its floors are the margins
-(5 ps of setup, 2 ps of hold), as the tile's are:
+closed top of the sixteenth run misses setup by 3.14 ps at SS in this
+script's timing, so that is its setup floor, and five endpoints that miss
+may miss by no more than they did; hold keeps its 2 ps margin:
 
-.. list-table:: Slot top, its own cells, ``make leakage-top`` inside ``make signoff`` at commit ``86def55``
+.. list-table:: Slot top, its own cells, ``make leakage-top`` on the sixteenth run (commit ``d2e7b58``)
    :header-rows: 1
 
    * - Figure
      - Closed top
      - After the ECO
    * - leakage at TT
-     - 56.51 uW
-     - 36.43 uW
+     - 55.95 uW
+     - 31.98 uW
    * - leakage at SS
-     - 413.75 uW
-     - 285.79 uW
+     - 409.97 uW
+     - 264.42 uW
    * - SLVT, by count and by area
-     - 3,289 (22.3%), 347.0 um2 (15.5%)
-     - 1,680 (11.4%), 178.7 um2 (8.0%)
+     - 3,141 (22.2%), 332.0 um2 (15.7%)
+     - 795 (5.6%), 100.2 um2 (4.7%)
    * - LVT
-     - 6,186 (42.0%), 1,218.7 um2 (54.6%)
-     - 5,847 (39.7%), 1,183.0 um2 (53.0%)
+     - 6,041 (42.7%), 1,176.6 um2 (55.5%)
+     - 6,084 (43.0%), 1,197.3 um2 (56.4%)
    * - RVT
-     - 5,264 (35.7%), 667.6 um2 (29.9%)
-     - 7,212 (48.9%), 871.6 um2 (39.0%)
+     - 4,971 (35.1%), 612.7 um2 (28.9%)
+     - 7,274 (51.4%), 823.8 um2 (38.8%)
    * - worst setup at SS, TT, FF (functional)
-     - +8.03, +106.14, +141.50 ps
-     - +5.20, +98.39, +140.77 ps
+     - -3.14, +86.23, +122.89 ps
+     - -2.81, +89.18, +126.91 ps
    * - worst hold at SS, TT, FF
-     - +12.48, +14.76, +9.65 ps
-     - +12.48, +14.76, +9.65 ps
+     - +29.36, +17.79, +10.01 ps
+     - +29.36, +17.79, +10.01 ps
 
-2,314 cells were swapped (1,243 of them from SLVT to RVT) and 5,386 swaps
-taken back; 1,962 cells on clock nets were held. The Vt mix holds the
-specification's shares at the top by the project's own check on the ECO
-database (``make vt-shares``). The ECO took 78 slew misses from the closed
-top and added none. Flat timing across both levels, which the ECO's own
-timing does not see, lost 22 ps at SS through one of its swaps (a
-``BUFx2`` on ``pk_mask[17]`` into lane 6, LVT to RVT), from -22.5 ps to
--44.9 ps on the same flow's trial (``runs/top_route_fourteenth.rst``).
+2,948 cells were swapped (1,701 of them from SLVT to RVT) and 4,669 swaps
+taken back; 1,879 cells on clock nets were held. The closed top has one
+slew or capacitance miss in this script's timing, and the ECO added none.
+What flat timing across both levels and sign-off make of the result is in
+``runs/top_route_sixteenth.rst``.
 
 With its sixteen tiles, each counted once at its own figure, the slot
-leaks 607.6 uW at TT before both ECOs (16 x 34.44 + 56.51) and 212.9 uW
-after (16 x 11.03 + 36.43); at SS 4.39 mW before and 1.97 mW after
-(16 x 248.46 + 413.75 and 16 x 105.39 + 285.79 uW), all from the closing
-run at ``86def55``.
+leaks 494.0 uW at TT before both ECOs (16 x 27.38 + 55.95) and 187.8 uW
+after (16 x 9.74 + 31.98); at SS 3.67 mW before and 1.73 mW after
+(16 x 203.87 + 409.97 and 16 x 91.33 + 264.42 uW), the tile from the
+fifteenth run at ``6bceb0f`` and the top from the sixteenth.
 
-Sixteen tiles at 11.03 uW each are 176.5 uW at TT and, at 105.39 uW, 1.69 mW
+Sixteen tiles at 9.74 uW each are 155.8 uW at TT and, at 91.33 uW, 1.46 mW
 at SS, before the top's own cells.

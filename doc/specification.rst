@@ -632,14 +632,16 @@ buffers. The bay widens the die by 3.24 um. The column's rows are narrower than 
 which the stock tap script skips, so the project's own script places their
 taps.
 
-Routed, the column's segments still reach 0.414 ns at their far ends, 78
-of them over the limit (the run of ``make signoff`` at ``86def55``,
-``runs/top_route_fourteenth.rst``): 200 um of M6 varies little in
-resistance, but a segment between neighbours at the minimum spacing
-carries up to 64 fF where a freer one carries 42 fF. A wider spacing on
-the slowest segments and a second ``BUFx12f`` in the spine for them
-(``flow/vpu_top/mantissa_slew.tcl``, off by default) were tried in the
-top's ECO; neither routed to the end on a trial, and the miss stays open.
+On release 1.0's layout the routed column segments reached 0.414 ns at
+their far ends, 78 of them over the limit (``runs/top_route_fourteenth.rst``):
+200 um of M6 varies little in resistance, but a segment between
+neighbours at the minimum spacing carried up to 64 fF where a freer one
+carried 42 fF. A wider spacing on the slowest segments and a second
+``BUFx12f`` in the spine for them (``flow/vpu_top/mantissa_slew.tcl``, off
+by default) were tried in the top's ECO, and neither routed to the end. On
+the 16-entry layout, with the port registers at their pins' heights, no
+segment end is over the limit; sign-off's one slew miss is a spine buffer
+on ``acc_shift[2]`` at 0.327 ns (``runs/top_route_sixteenth.rst``).
 
 ``ld_data`` and ``st_data`` pins are on the west edge, split between the
 upper and lower halves by the row of their lane, with the exponents and the

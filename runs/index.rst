@@ -482,7 +482,7 @@ area the standard-cell area in um2 without taps and fill.
      - ``top_route_fifteenth.rst``
    * - top, fifteenth run: ``make signoff-top-flow`` at ``861f69c``
      - top
-     - detailed route, 6 violations after 43 passes (running)
+     - detailed route, stopped at 6 violations after 43 passes
      -
      -
      -
@@ -490,6 +490,36 @@ area the standard-cell area in um2 without taps and fill.
      - 6
      -
      - ``top_route_fifteenth.rst``
+   * - top, sixteenth run: port registers at their pins' heights, ``make place-top`` to ``make route-top`` at ``0400753``
+     - top
+     - detailed route, 0 violations after 12 passes
+     - -0.039 (global route's repair, flow's view)
+     -
+     -
+     - 0
+     - 0
+     -
+     - ``top_route_sixteenth.rst``
+   * - top, sixteenth run: one ECO round with the stall inverter moved (``b0d2880``)
+     - top
+     - ECO, 0 violations; leakage ECO stopped (FLW-1110)
+     - -0.038 (leakage ECO's view)
+     -
+     -
+     -
+     - 0
+     -
+     - ``top_route_sixteenth.rst``
+   * - top, sixteenth run: two ECO rounds, leakage ECO and views (``d2e7b58``)
+     - top
+     - sign-off, closed top (SIGNOFF FAIL: setup at SS; slew open)
+     - -0.003
+     - -0.012
+     - 0.010
+     - 0
+     - 0
+     - 2,121
+     - ``top_route_sixteenth.rst``
 
 Records that decided something without a layout: ``sizing.rst`` (cell
 counts and the register-file depth) and ``bench.rst`` (throughput window and
