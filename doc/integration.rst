@@ -627,7 +627,8 @@ What was checked
      - SIGNOFF FAIL: 27 checks passed, setup at SS failed, slew open
    * - whole ``signoff`` run, leakage-recovery ECO
      - SIGNOFF PASS, 28 checks
-     - as the closed top, see its record
+     - SIGNOFF FAIL: 28 checks passed, setup at SS (-2.8 ps) failed,
+       slew open
    * - DRC and LVS, the top's GDS with the tile's merged
      - clean
      - clean

@@ -215,6 +215,21 @@ signoff/vpu_top.toml --only slack,electrical`` on the same databases reads::
     OPEN  slack        29 of 30 items passed, 48 s
     SIGNOFF PARTIAL vpu_top (not signed off): 0 passed; open: slack, electrical; ...
 
+Sign-off of the leakage-recovery ECO
+------------------------------------
+
+``make signoff-top-eco-run SIGNOFF_RECORD=1`` (CPUs 8-14, after the own
+checks), with the same pending list::
+
+    fail setup/func/SS: -0.002812 ns (at least 0), stall to u_spine.u_port.load_q[238]$_DFFE_PN_/D; 3 of 4663 endpoints miss, by 0.004645 ns in all
+    fail pending/*: nothing fails under the pending row vpu_top_eco:record: remove the row
+    SIGNOFF FAIL vpu_top_eco (not signed off): 28 passed; failed: slack, record; open: electrical; not applicable: antenna, rebuilt, faults
+
+``frozen`` passed (the ECO changed thresholds only), and so did DRC;
+setup at TT and FF +89.2 and +126.9 ps, hold +10.0 ps at FF; power on the
+workload at TT 105.6 mW. With this commit's pending rows, ``--only
+slack,electrical`` reads both checks OPEN here too.
+
 The project's own checks
 ------------------------
 
@@ -240,3 +255,36 @@ The project's own checks
   longest 732, pass.
 - four-state (RTL and both netlists), utilization (tile 62.73%) and Vt
   shares (top 5.6% SLVT and 51.4% RVT after its leakage ECO) pass.
+
+Summary
+-------
+
+``make signoff-top-flow`` afterwards found every stage of the top up to
+date (``synth-top to views-top in 0 min``: each stage's stamp matched the
+clone's files, the flow having run stage by stage as above), and
+``make signoff-summary`` gave::
+
+    vpu_tile signoff       PASS     PASS: 27 passed
+    vpu_tile_eco signoff   PASS     PASS: 28 passed
+    vpu_top flow           PASS     synth-top to views-top in 0 min
+    vpu_top signoff        FAIL     FAIL: failed 2 (slack, record); open 1 (electrical); 27 passed
+    vpu_top_eco signoff    FAIL     FAIL: failed 2 (slack, record); open 1 (electrical); 28 passed
+    four-state             PASS     four_state: PASS netlist
+    scan-shift             PASS     scan_shift: PASS top, 32 chains, 23410 flip-flops
+    utilization            PASS     utilization: PASS 62.73%
+    vt-shares              PASS     vt_shares: PASS
+    flat-timing            pending  flat_timing: FAIL flat-timing/func/slow/setup -0.063 ns (TNS -24.410 ns)
+
+    FAIL, not signed off: 8 passed, 1 pending, 2 failed
+
+Not run
+-------
+
+- A third ECO round or any other repair of the 3.1 ps setup miss and the
+  slew pin: the stall paths end on column D gates that the ECO keeps on
+  their width, and ``place6482`` was not resized by either round's
+  ``repair_design``; the cause of that has not been looked into.
+- ``make signoff`` from an empty ``build/``: the top was built from the
+  fifteenth run's synthesis, floorplan and tile views in a clone whose
+  stamps matched them.
+- Flat timing's clock skew across both levels was not tabulated.

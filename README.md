@@ -31,9 +31,11 @@ the port registers at their pins' heights, which let the detailed router
 finish in 12 passes where the fifteenth run's had stalled at 6 markers.
 Sign-off of the closed top misses setup at SS by 3.1 ps on 5 endpoints
 (`stall` into the port column's store registers) and slew on one pin
-(0.327 ns against 0.32), and passes DRC, LVS, IR drop, hold, bench,
-mutants and the rest; the leakage-recovery ECO takes its own cells' leakage
-at TT from 56.0 to 32.0 uW without making either miss worse. The 78 slew
+(0.327 ns against 0.32), and passes 27 checks, DRC, LVS, IR drop, hold,
+bench and mutants among them (its record check failed on a pending row
+that this commit removes); the leakage-recovery ECO takes its own cells'
+leakage at TT from 56.0 to 32.0 uW and leaves setup at -2.8 ps on 3
+endpoints. The 78 slew
 misses of release 1.0 are gone. Flat timing across both levels is met in
 the shift mode at every corner, with every register clocked, and misses
 functional setup at SS by 63 ps (`pk_mask` into the tiles)
