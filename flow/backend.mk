@@ -235,22 +235,15 @@ final-top: $(backend_top)/final.done
 # is clocked later at the top.
 ECO_TOP_LATE_GATES ?=
 ECO_HOLD_BUFFER_PERCENT ?= 40
-# The column's mantissa segments whose far end reads more slew than this
-# (ns, at SS on the routed parasitics) get a second repeater, this cell, in
-# the spine near halfway along (flow/vpu_top/mantissa_slew.tcl); empty, as
-# by default, gives none. At 0.29 ns (152 segments) the ECO's route stayed
-# at about 900 markers (runs/top_route_fourteenth.rst).
-ECO_MANTISSA_SLEW ?=
-ECO_MANTISSA_MID_CELL ?= BUFx12f_ASAP7_75t_L
 # A buffer or inverter on one of the ECO_DETOUR_PATHS worst failing setup
 # paths moves to the median of its nets' other pins where that shortens
 # them by ECO_DETOUR_MIN um or more (flow/vpu_top/detours.tcl).
 ECO_DETOUR_PATHS ?= 500
 ECO_DETOUR_MIN ?= 40
-eco_top_settings = ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT) ECO_MANTISSA_SLEW=$(ECO_MANTISSA_SLEW) \
-	ECO_MANTISSA_MID_CELL=$(ECO_MANTISSA_MID_CELL) ECO_DETOUR_PATHS=$(ECO_DETOUR_PATHS) ECO_DETOUR_MIN=$(ECO_DETOUR_MIN)
+eco_top_settings = ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT) ECO_DETOUR_PATHS=$(ECO_DETOUR_PATHS) \
+	ECO_DETOUR_MIN=$(ECO_DETOUR_MIN)
 $(backend_top)/eco.sum: flow/eco_repair.tcl flow/vpu_top/eco_repair.tcl flow/vpu_top/repair_guard.tcl flow/route_trial.tcl \
-		flow/vpu_top/mantissa_layers.tcl flow/vpu_top/mantissa_slew.tcl flow/vpu_top/tile_obstructions.tcl \
+		flow/vpu_top/mantissa_layers.tcl flow/vpu_top/tile_obstructions.tcl \
 		flow/vpu_top/detours.tcl FORCE \
 		| $(backend_top)/final.done
 	$(call checksum,$(ECO_HOLD_MARGIN) $(ECO_TOP_SETUP_MARGIN) $(ECO_REPAIR) $(ECO_TOP_LATE_GATES) $(ECO_LATE_CELL) \

@@ -8,6 +8,9 @@ VIEWS_TOP_RESULTS ?= $(leakage_top)
 VIEWS_STAGE ?= 6_final
 VIEWS_CPUS ?= $(BACKEND_CPUS)
 VIEWS_CORES ?= 4
+# input transitions (ps) of the views' check tables (flow/view_checks.tcl):
+# the kit's own Liberty index, up to the specification's slew limit
+VIEW_CHECK_TRANSITIONS ?= 5 10 20 40 80 160 320
 
 views_stamps := $(VIEWS_HOME)/stamps
 views_tile := $(VIEWS_HOME)/vpu_tile
@@ -27,7 +30,8 @@ views_orfs = TMPDIR=/tmp taskset -c $(VIEWS_CPUS) $(MAKE) --no-print-directory -
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(abspath $(VIEWS_HOME))/work/$(1) \
 	RESULTS_DIR=$(abspath $(2)) NUM_CORES=$(VIEWS_CORES) CORNERS=$(3) \
 	$(views_typical) $(views_blocks_$(1)) \
-	VIEWS_STAGE=$(VIEWS_STAGE) VIEWS_DIR=$(abspath $(VIEWS_HOME))/$(1) $(4) \
+	VIEWS_STAGE=$(VIEWS_STAGE) VIEWS_DIR=$(abspath $(VIEWS_HOME))/$(1) \
+	VIEW_CHECK_TRANSITIONS='$(VIEW_CHECK_TRANSITIONS)' $(4) \
 	run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$(3)
 
 # Liberty is written in one session per corner, since with several corners
@@ -63,8 +67,8 @@ views: views-tile views-top
 
 # lane tile
 
-$(views_stamps)/vpu_tile/timing.sum: flow/views.tcl flow/views.mk $(tile_flow) FORCE
-	$(call checksum,$(VIEWS_STAGE) $(views_corners),$(call views_sources,$(VIEWS_TILE_RESULTS)))
+$(views_stamps)/vpu_tile/timing.sum: flow/views.tcl flow/view_checks.tcl flow/views.mk $(tile_flow) FORCE
+	$(call checksum,$(VIEWS_STAGE) $(views_corners) $(VIEW_CHECK_TRANSITIONS),$(call views_sources,$(VIEWS_TILE_RESULTS)))
 $(views_stamps)/vpu_tile/timing.done: $(views_stamps)/vpu_tile/timing.sum
 	$(call views_timing,vpu_tile,$(VIEWS_TILE_RESULTS))
 	cp $< $@
@@ -79,8 +83,8 @@ views-tile: $(views_stamps)/vpu_tile/timing.done $(views_stamps)/vpu_tile/files.
 
 # slot top, from the routed tile's views
 
-$(views_stamps)/vpu_top/timing.sum: flow/views.tcl flow/views.mk $(top_flow) FORCE | $(views_stamps)/vpu_tile/timing.done
-	$(call checksum,$(VIEWS_STAGE) $(views_corners),$(call views_sources,$(VIEWS_TOP_RESULTS)) \
+$(views_stamps)/vpu_top/timing.sum: flow/views.tcl flow/view_checks.tcl flow/views.mk $(top_flow) FORCE | $(views_stamps)/vpu_tile/timing.done
+	$(call checksum,$(VIEWS_STAGE) $(views_corners) $(VIEW_CHECK_TRANSITIONS),$(call views_sources,$(VIEWS_TOP_RESULTS)) \
 		$(foreach corner,$(views_corners),$(views_tile)/vpu_tile_$(corner).lib))
 $(views_stamps)/vpu_top/timing.done: $(views_stamps)/vpu_top/timing.sum
 	$(call views_timing,vpu_top,$(VIEWS_TOP_RESULTS))

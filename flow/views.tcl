@@ -69,7 +69,21 @@ if {![regexp {Found 0 partially unannotated} $annotation] || [llength $unannotat
 }
 
 # Views
-log_cmd write_timing_model -scene $views_corner $views_dir/$::env(DESIGN_NAME)_$views_corner.lib
+# The checks become tables over the input's transition, with the SDC's
+# derates in them (view_checks.tcl).
+set views_lib $views_dir/$::env(DESIGN_NAME)_$views_corner.lib
+log_cmd write_timing_model -scene $views_corner $views_lib
+source [file join [file dirname [info script]] view_checks.tcl]
+set views_derates {}
+foreach line [split [exec cat $views_sdc_file] "\n"] {
+  if {[string match set_timing_derate* $line]} {
+    lappend views_derates [string trim $line]
+  }
+}
+if {$views_derates eq ""} {
+  utl::error FLW 944 "$views_sdc_file sets no derate."
+}
+view_check_tables $views_lib $views_derates
 if {[env_var_equals VIEWS_LEF 1]} {
   log_cmd write_abstract_lef -bloat_occupied_layers $views_dir/$::env(DESIGN_NAME).lef
 }

@@ -453,7 +453,14 @@ foreach port {stall rst_n} {
   # fan-out over the column. The complement's loads get an inverter in each
   # band, fed from that band's group cell: one twin of the inverter for the
   # whole column, with its own band buffers, cost three stages on the store
-  # path at placement (53, 28 and 49 ps) where this costs none.
+  # path at placement (53, 28 and 49 ps) where this costs none. The port
+  # registers stand at their pins' heights, so a band's share of them
+  # follows the pins: with one twin a band, stall's complement drove 1 to 66
+  # loads a band, and on the sixteenth run's sign-off the twin with 57 took
+  # 40 ps at 56 ps of slew, behind which the store enable's band copy took
+  # 61 ps, on every setup miss of the top. A band's loads are therefore
+  # shared, from south to north, among twins of at most
+  # COLUMN_INVERTED_LOADS loads each.
   set bands [column_tree $from ${port}_column]
   set inverter_master [[ord::get_db] findMaster $::env(COLUMN_INVERTER_CELL)]
   if {$inverter_master eq "NULL"} {
@@ -469,21 +476,37 @@ foreach port {stall rst_n} {
     }
     dict for {band iterms} $by_band {
       set input [group_net ${port}_column $band $from]
-      set twin [odb::dbInst_create $block $inverter_master ${source}_$band]
-      set output [odb::dbNet_create $block ${source}_${band}_net]
-      [$twin findITerm A] connect $input
-      [$twin findITerm Y] connect $output
-      foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $output
+      set by_y [lsort -integer -index 1 [lmap iterm $iterms {
+        lassign [$iterm getAvgXY] ok x y
+        list $iterm $y
+      }]]
+      set chunks [expr {int(ceil(double([llength $by_y]) / $::env(COLUMN_INVERTED_LOADS)))}]
+      set size [expr {int(ceil(double([llength $by_y]) / $chunks))}]
+      set fewest ""
+      for {set chunk 0} {$chunk < $chunks} {incr chunk} {
+        set part [lrange $by_y [expr {$chunk * $size}] [expr {($chunk + 1) * $size - 1}]]
+        set name [expr {$chunk == 0 ? "${source}_$band" : "${source}_${band}_$chunk"}]
+        set twin [odb::dbInst_create $block $inverter_master $name]
+        set output [odb::dbNet_create $block ${name}_net]
+        [$twin findITerm A] connect $input
+        [$twin findITerm Y] connect $output
+        set sum_y 0
+        foreach item $part {
+          lassign $item iterm y
+          $iterm disconnect
+          $iterm connect $output
+          incr sum_y $y
+        }
+        dict set band_nets $output [list $source $band]
+        # the band copies of shared gates (below) take the least loaded twin
+        if {$fewest eq "" || [llength $part] < [lindex $fewest 1]} {
+          set fewest [list $output [llength $part]]
+        }
+        $twin setLocation [expr {$column_east + $dbu}] [expr {$sum_y / [llength $part]}]
+        $twin setPlacementStatus PLACED
+        incr bands
       }
-      dict set band_nets $output [list $source $band]
-      dict set band_net_of $source $band $output
-      $twin setLocation [expr {$column_east + $dbu}] \
-        [expr {round([$column_box yMin] + ($band + 0.5) * ([$column_box yMax] - [$column_box yMin]) \
-          / $::env(COLUMN_TREE_BANDS))}]
-      $twin setPlacementStatus PLACED
-      incr bands
+      dict set band_net_of $source $band [lindex $fewest 0]
     }
     incr twins
 

@@ -84,6 +84,8 @@ export COLUMN_CHAIN_WEST = 30
 export COLUMN_CHAIN_CELLS = 12
 export COLUMN_TREE_CELL = BUFx16f_ASAP7_75t_SL
 export COLUMN_INVERTER_CELL = INVx8_ASAP7_75t_SL
+# loads of one band twin of the complement's inverter (column_chains.tcl)
+export COLUMN_INVERTED_LOADS = 24
 # stall's tile pins hang on its chain, one buffer for each tile column's
 # pair (column_chains.tcl)
 export COLUMN_CHAIN_TILE_PORTS = stall

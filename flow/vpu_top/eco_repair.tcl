@@ -29,7 +29,6 @@ if {[info commands repair_timing_default] eq ""} {
 # With ENABLE_RESISTANCE_AWARE=1 its layer assignment is resistance-aware,
 # as the route stage's is (flow/backend.mk).
 source [file join $script_dir mantissa_layers.tcl]
-source [file join $script_dir mantissa_slew.tcl]
 source [file join $script_dir tile_obstructions.tcl]
 source [file join $script_dir detours.tcl]
 if {[info commands set_routing_layers_default] eq ""} {
@@ -50,7 +49,6 @@ if {[info commands set_routing_layers_default] eq ""} {
     global_route_eco {*}$args
     if {"-end_incremental" in $args} {
       mantissa_wires_type SIGNAL
-      mantissa_mid_type SIGNAL
       tiles_restore
     }
   }
@@ -85,7 +83,6 @@ if {[info commands repair_design_column] eq ""} {
     # the repair is over, and the timer still holds the routed parasitics
     # of every wire it has not touched
     if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR)} {
-      mantissa_mid_repeaters
       move_detours
     }
     set block [ord::get_db_block]

@@ -22,11 +22,14 @@
 # other cell locked, and both parts are routed again on M6 and M7
 # (flow/eco_repair.tcl, eco_repair.tcl here).
 #
-# It is off unless ECO_MANTISSA_SLEW is set (flow/backend.mk): at 0.29 ns,
-# with a 45 ps setup margin, 152 segments took a repeater and the ECO's
-# detailed route, started again after a pin without an access point
-# (DRT-1231), stood at 876 markers after 11 more passes and was stopped
-# (runs/top_route_fourteenth.rst).
+# The flow does not source this file: on the layout with the repeater bay
+# and the port registers at their pins' heights no mantissa segment breaks
+# the slew limit. It ran in the top's ECO (flow/vpu_top/eco_repair.tcl)
+# with ECO_MANTISSA_SLEW and ECO_MANTISSA_MID_CELL set (flow/backend.mk)
+# up to commit 0831bca. At 0.29 ns, with a 45 ps setup margin, 152
+# segments took a repeater and the ECO's detailed route, started again
+# after a pin without an access point (DRT-1231), stood at 876 markers
+# after 11 more passes and was stopped (runs/top_route_fourteenth.rst).
 
 # The spine's south and north edges in dbu, from the tiles' outlines
 proc spine_edges {block} {
