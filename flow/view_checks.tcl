@@ -99,10 +99,10 @@ proc view_check_tables {file derates} {
   set_input_transition 0 $inputs
   foreach command $derates {
     if {![regexp {^set_timing_derate\s+(-early|-late)\s+[0-9.]+((\s+-cell_delay|\s+-net_delay)*)\s*$} $command \
-            -> side kinds]} {
+            -> side classes]} {
       utl::error FLW 941 "Derate not understood: $command"
     }
-    set_timing_derate $side 1.0 {*}$kinds
+    set_timing_derate $side 1.0 {*}$classes
   }
   set plain {}
   dict for {pin port} $ports {
