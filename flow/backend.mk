@@ -240,8 +240,11 @@ ECO_HOLD_BUFFER_PERCENT ?= 40
 # them by ECO_DETOUR_MIN um or more (flow/vpu_top/detours.tcl).
 ECO_DETOUR_PATHS ?= 500
 ECO_DETOUR_MIN ?= 40
+# The top ECO's repair_design takes pins within this many percent of their
+# slew limit too (flow/vpu_top/eco_repair.tcl).
+ECO_TOP_SLEW_MARGIN ?= 5
 eco_top_settings = ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT) ECO_DETOUR_PATHS=$(ECO_DETOUR_PATHS) \
-	ECO_DETOUR_MIN=$(ECO_DETOUR_MIN)
+	ECO_DETOUR_MIN=$(ECO_DETOUR_MIN) ECO_TOP_SLEW_MARGIN=$(ECO_TOP_SLEW_MARGIN)
 $(backend_top)/eco.sum: flow/eco_repair.tcl flow/vpu_top/eco_repair.tcl flow/vpu_top/repair_guard.tcl flow/route_trial.tcl \
 		flow/vpu_top/mantissa_layers.tcl flow/vpu_top/tile_obstructions.tcl \
 		flow/vpu_top/detours.tcl FORCE \

@@ -76,6 +76,13 @@ if {[info commands repair_design_column] eq ""} {
         dict set ::column_masters [$inst getName] [$inst getMaster]
       }
     }
+    # Pins near the slew limit are repaired too (ECO_TOP_SLEW_MARGIN, in
+    # percent): on the sixteenth run a spine buffer on acc_shift[2] read
+    # under the limit on the first round's wires and 326.9 ps, over it, on
+    # the second's, which neither round's repair had touched.
+    if {[info exists ::env(ECO_TOP_SLEW_MARGIN)] && $::env(ECO_TOP_SLEW_MARGIN) ne ""} {
+      lappend args -slew_margin $::env(ECO_TOP_SLEW_MARGIN)
+    }
     repair_design_column {*}$args
   }
   rename detailed_placement detailed_placement_column
