@@ -97,9 +97,11 @@ export COLUMN_TILE_INVERTER_CELL = INVx4_ASAP7_75t_SL
 # delay and 0.2 ns of slew; with 8 the resizer strung three buffers behind
 # each band's copy of the store enable gate.
 export COLUMN_TREE_BANDS = 32
-# four groups of eight bands, each with a group cell between the chain and
-# its bands' cells (column_chains.tcl)
-export COLUMN_TREE_GROUPS = 4
+# eight groups of four bands, each with a group cell between the chain and
+# its bands' cells (column_chains.tcl). With four, and a band's complement
+# shared among up to three twins, a group's BUFx24 drove 20 cells and
+# 111 fF at placement, 96 to 105 ps on every stall path into the column.
+export COLUMN_TREE_GROUPS = 8
 export COLUMN_GROUP_CELL = BUFx16f_ASAP7_75t_SL
 # loads of one band copy of the store enable gate (column_chains.tcl)
 export COLUMN_SHARED_LOADS = 16
