@@ -53,6 +53,81 @@ if {[info commands set_routing_layers_default] eq ""} {
     }
   }
 }
+# upsize_slew_drivers: repair_design weighs each net on its own estimate of
+# the wire, which can read under the limit where the routed parasitics read
+# over it. On the sixteenth run's second ECO round place6482, a BUFx2 in
+# the spine driving acc_shift[2] to six tiles over 110 um, read 326.9 ps
+# against 320 on the routed parasitics, and repair_design found two other
+# nets without it, and seven others with a 5% slew margin. So each buffer
+# or inverter whose output, or whose load, still breaks its slew limit on
+# the timer's parasitics takes the next stronger cell of its kind and
+# threshold, until the pin is ECO_TOP_SLEW_MARGIN percent under its limit
+# or the kind has no stronger cell. The port column's cells are left to
+# their own rule (below), and any other driver is reported.
+proc upsize_slew_drivers {} {
+  set ladders {
+    BUF {x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f x16f x24}
+    INV {x1 x2 x3 x4 x5 x6 x8 x11 x13}
+  }
+  set margin [expr {[info exists ::env(ECO_TOP_SLEW_MARGIN)] && $::env(ECO_TOP_SLEW_MARGIN) ne ""
+    ? $::env(ECO_TOP_SLEW_MARGIN) : 0}]
+  sta::with_output_to_variable text { report_check_types -max_slew -violators }
+  set upsized {}
+  set left {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> name limit slew slack]} {
+      continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1} {
+      utl::warn FLW 1112 "Slew violator $name is no single pin; it is left."
+      lappend left $name
+      continue
+    }
+    # an earlier upsizing on the same net may have mended it
+    if {[get_property $pin slew_max] <= $limit} {
+      continue
+    }
+    set driver $pin
+    if {[get_property $pin direction] ne "output"} {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    set inst [expr {[llength $driver] == 1 ? [get_cells -of_objects $driver] : ""}]
+    set inst_name [expr {$inst eq "" ? "" : [get_full_name $inst]}]
+    set master [expr {$inst eq "" ? "" : [get_property $inst ref_name]}]
+    if {$inst eq "" || [dict exists $::column_masters $inst_name]
+        || ![regexp {^(BUF|INV)(x[0-9]+f?)_ASAP7_75t_(L|R|SL)$} $master -> kind size vt]} {
+      lappend left $name
+      continue
+    }
+    set ladder [dict get $ladders $kind]
+    set step [lsearch -exact $ladder $size]
+    if {$step < 0} {
+      lappend left $name
+      continue
+    }
+    set met 0
+    foreach stronger [lrange $ladder [expr {$step + 1}] end] {
+      set cell [get_lib_cells -quiet */${kind}${stronger}_ASAP7_75t_$vt]
+      if {$cell eq ""} {
+        continue
+      }
+      replace_cell $inst [lindex $cell 0]
+      if {[get_property $pin slew_max] <= $limit * (1 - $margin / 100.0)} {
+        set met 1
+        break
+      }
+    }
+    if {$met} {
+      lappend upsized "$inst_name $master to [get_property $inst ref_name]"
+    } else {
+      lappend left $name
+    }
+  }
+  utl::info FLW 1113 "[llength $upsized] drivers upsized on the routed slew: [join $upsized {; }];\
+    [llength $left] slew violators left: [lrange $left 0 9]"
+}
+
 # The port column's cells keep their width and place. On the tenth run the
 # ECO sized 81 of the column's D gates up (AO21x1 to AO21x2, AND2x2 to
 # AND2x4), and legalization in the full fence moved them up to 16 um from
@@ -77,13 +152,12 @@ if {[info commands repair_design_column] eq ""} {
       }
     }
     # Pins near the slew limit are repaired too (ECO_TOP_SLEW_MARGIN, in
-    # percent): on the sixteenth run a spine buffer on acc_shift[2] read
-    # under the limit on the first round's wires and 326.9 ps, over it, on
-    # the second's, which neither round's repair had touched.
+    # percent).
     if {[info exists ::env(ECO_TOP_SLEW_MARGIN)] && $::env(ECO_TOP_SLEW_MARGIN) ne ""} {
       lappend args -slew_margin $::env(ECO_TOP_SLEW_MARGIN)
     }
     repair_design_column {*}$args
+    upsize_slew_drivers
   }
   rename detailed_placement detailed_placement_column
   proc detailed_placement {args} {
