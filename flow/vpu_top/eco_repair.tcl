@@ -58,17 +58,14 @@ if {[info commands set_routing_layers_default] eq ""} {
 # over it. On the sixteenth run's second ECO round place6482, a BUFx2 in
 # the spine driving acc_shift[2] to six tiles over 110 um, read 326.9 ps
 # against 320 on the routed parasitics, and repair_design found two other
-# nets without it, and seven others with a 5% slew margin. So each buffer
-# or inverter whose output, or whose load, still breaks its slew limit on
-# the timer's parasitics takes the next stronger cell of its kind and
-# threshold, until the pin is ECO_TOP_SLEW_MARGIN percent under its limit
-# or the kind has no stronger cell. The port column's cells are left to
-# their own rule (below), and any other driver is reported.
+# nets without it, and seven others with a 5% slew margin. So each cell
+# whose output, or whose load, still breaks its slew limit on the timer's
+# parasitics takes the next stronger cell of its family and threshold
+# (AND2x2 to AND2x4, SDFHx1 to SDFHx2), until the pin is
+# ECO_TOP_SLEW_MARGIN percent under its limit or the family has no
+# stronger cell that the flow may use. The port column's cells are left to
+# their own rule (below), and what is left is reported.
 proc upsize_slew_drivers {} {
-  set ladders {
-    BUF {x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f x16f x24}
-    INV {x1 x2 x3 x4 x5 x6 x8 x11 x13}
-  }
   set margin [expr {[info exists ::env(ECO_TOP_SLEW_MARGIN)] && $::env(ECO_TOP_SLEW_MARGIN) ne ""
     ? $::env(ECO_TOP_SLEW_MARGIN) : 0}]
   sta::with_output_to_variable text { report_check_types -max_slew -violators }
@@ -96,23 +93,23 @@ proc upsize_slew_drivers {} {
     set inst_name [expr {$inst eq "" ? "" : [get_full_name $inst]}]
     set master [expr {$inst eq "" ? "" : [get_property $inst ref_name]}]
     if {$inst eq "" || [dict exists $::column_masters $inst_name]
-        || ![regexp {^(BUF|INV)(x[0-9]+f?)_ASAP7_75t_(L|R|SL)$} $master -> kind size vt]} {
+        || ![regexp {^([A-Z0-9]+)x([0-9]+)(f?)_ASAP7_75t_(L|R|SL)$} $master -> family drive fast vt]} {
       lappend left $name
       continue
     }
-    set ladder [dict get $ladders $kind]
-    set step [lsearch -exact $ladder $size]
-    if {$step < 0} {
-      lappend left $name
-      continue
+    # the family's stronger cells, weakest first; *xp* and *x1p* cells are
+    # outside the flow's set (DONT_USE_CELLS)
+    set ladder {}
+    foreach cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_$vt] {
+      set cell_name [get_name $cell]
+      if {[regexp "^${family}x(\[0-9\]+)(f?)_ASAP7_75t_$vt\$" $cell_name -> size f]
+          && ($size > $drive || ($size == $drive && $f ne "" && $fast eq ""))} {
+        lappend ladder [list [expr {$size + ($f eq "" ? 0 : 0.5)}] $cell]
+      }
     }
     set met 0
-    foreach stronger [lrange $ladder [expr {$step + 1}] end] {
-      set cell [get_lib_cells -quiet */${kind}${stronger}_ASAP7_75t_$vt]
-      if {$cell eq ""} {
-        continue
-      }
-      replace_cell $inst [lindex $cell 0]
+    foreach step [lsort -real -index 0 $ladder] {
+      replace_cell $inst [lindex $step 1]
       if {[get_property $pin slew_max] <= $limit * (1 - $margin / 100.0)} {
         set met 1
         break
