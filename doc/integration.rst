@@ -11,14 +11,15 @@ synchronizer. What the ports do cycle by cycle is binding in *Bokhtar-VPU
 interface*. These notes give what is needed to place, power, clock and time
 the block, or to build a top of one's own from sixteen tiles.
 
-The tile is signed off at 16 register-file entries, both its closed
-database and its leakage-recovery ECO, from which its views are written
-(``runs/top_route_fifteenth.rst``, *Bokhtar-VPU leakage recovery*). The
-top is not. Its views come from its leakage-recovery ECO of the sixteenth
-run (``make place-top`` to ``make views-top`` at commit ``d2e7b58``), which
-misses setup at SS by 2.8 ps on three paths from ``stall`` into the port
-column, and slew by 7 ps on one pin in the spine
-(``runs/top_route_sixteenth.rst``). The outlines, tile positions, pins,
+Both levels are signed off, each with its closed database and its
+leakage-recovery ECO, from which its views are written (*Bokhtar-VPU
+leakage recovery*). They come from the seventeenth run: ``make signoff``
+from an empty ``build/`` at commit ``384f66a``, and the top's ECO,
+leakage-recovery ECO and views again at ``716e7c8``
+(``runs/top_route_seventeenth.rst``). Flat timing across both levels
+misses setup at SS by 29 ps on paths from the input ports, whose budgets
+it counts from a later mean clock arrival (Port budgets), and by 7.4 ps on
+paths from the tiles into the spine. The outlines, tile positions, pins,
 timing, power and checks below are those of that layout unless a figure
 names another run.
 
@@ -44,10 +45,9 @@ Outlines
      - M2 to M7 for signals, M1, M2, M5, M8 and M9 for supplies
      - M1 to M9 over the whole block
 
-The tile's figures are read from its final database and LEF view, as
-``make signoff-tile-flow`` built them at commit ``861f69c``, and the top's
-die and core from the floorplan stage of ``make signoff-top-flow`` at the
-same commit. The tile's outline holds its cells at 62% utilization, and its
+The tile's figures are read from its final database and LEF view, and the
+top's die and core from its floorplan stage, as the seventeenth run's
+``make signoff`` built both (``runs/top_route_seventeenth.rst``). The tile's outline holds its cells at 62% utilization, and its
 derivation is in ``runs/sizing.rst`` (section Sixteen entries). The top's
 die is the sum of what stands across it and up it
 (``flow/vpu_top/config.mk``):
@@ -79,7 +79,7 @@ for columns 4 to 7, where the 5.4 um bay takes the place of a 2.16 um
 channel. The upper row's north edge lies on the core's north edge and the
 lower row's south edge on the core's south edge.
 
-.. list-table:: Tile positions at the floorplan stage of ``make signoff-top-flow`` at commit ``861f69c``
+.. list-table:: Tile positions at the floorplan stage of the seventeenth run
    :header-rows: 1
 
    * - Tile column
@@ -155,9 +155,8 @@ that no gap in a row is negative or wider than the specification's 10 um,
 that no standard cell lies in a tile's keep-out and that every mantissa
 repeater stands in the bay. It also checks pin sides, routing layers and
 scan chains at both levels and the tile's utilization. CI runs the same
-script on the tile at global placement (``make check-floorplan``). The last
-recorded pass on the top (the README's table of results) is from before the
-repeater bay.
+script on the tile at global placement (``make check-floorplan``). The
+README's Channels row names the last recorded pass on each level.
 
 A top of one's own must keep the orientations, since the tile's pins are on
 one edge only, and may choose its channels within 10 um. It must keep its
@@ -170,8 +169,7 @@ Pins
 All 199 signal pins of the tile (96 inputs, 103 outputs) are on M5 at its
 south edge, the north edge in MX, each 0.024 um wide and 0.084 um deep, on
 a pitch of at least 0.096 um. They are grouped from west to east as follows,
-as the tile's LEF view of ``make signoff-tile-flow`` at commit ``861f69c``
-places them.
+as the tile's LEF view of the seventeenth run places them.
 
 .. list-table:: Tile pins (x of each pin's west edge from the tile's west edge, in either orientation)
    :header-rows: 1
@@ -194,7 +192,7 @@ places them.
 The top has 1,042 pins on its west edge, toward the vector memory, and 150
 on its east edge, toward dispatch and the scalar unit. The pins are placed
 with the floorplan, and the layers and heights below are those of the
-floorplan stage of ``make signoff-top-flow`` at commit ``861f69c``.
+floorplan stage of the seventeenth run.
 
 .. list-table:: Top pins
    :header-rows: 1
@@ -246,13 +244,13 @@ straps, 0.12 um wide, one VDD and one VSS strap every 2.976 um (13 VDD and
 the outer, VDD ring run from y = 0.684 to 82.476 um in the tile's frame,
 and the inner, VSS ring from y = 0.876 to 82.284 um. The tile's share of
 the static drop, 1%, is measured from these pins, and the signed-off tile
-reads 0.14% (``runs/tile_eco_first.rst``). So the top around it must feed every one of
-these straps, within its own 2%.
+reads 0.14% (``runs/top_route_seventeenth.rst``).
+So the top around it must feed every one of these straps, within its own 2%.
 
 The top does that with an M8 and M9 mesh over the whole die
 (``flow/vpu_top/pdn.tcl``):
 
-.. list-table:: Top supply grid at the floorplan stage of ``make signoff-top-flow`` at commit ``861f69c``
+.. list-table:: Top supply grid at the floorplan stage of the seventeenth run
    :header-rows: 1
 
    * - Layer
@@ -308,15 +306,15 @@ The SoC's grid must provide the following:
   belongs to the SoC's budget;
 - the current, about 151 mA at TT on the sustained workload, or 4.2 mA a
   VDD bump and 3.8 mA a VSS bump on average (sign-off's 105.9 mW at
-  0.70 V on the sixteenth run's closed top, 89.1 mW of it in the sixteen
-  tiles, each timed and powered by its own views).
+  0.70 V on the closed top, 89.1 mW of it in the sixteen tiles, each timed
+  and powered by its own views).
 
 A coarser array has not been analysed. The specification's scaling gives about 1.9%
 at a 64.8 um pitch (*Bokhtar-VPU specification*, section Power grid).
 
-With these bumps the top's static drop at TT on the workload was 7.8 mV on
-VDD (1.11% of 0.70 V) and 8.5 mV on VSS (1.22%), against its 2%
-(sign-off of the sixteenth run's closed top). With M8 at twice this
+With these bumps the top's static drop at TT on the workload was 7.6 mV on
+VDD (1.08% of 0.70 V) and 8.5 mV on VSS (1.22%), against its 2%
+(sign-off of the closed top). With M8 at twice this
 pitch and M9 at twice its pitch, the sixth run had read 1.97% and 1.80%
 (``runs/top_route_sixth.rst``).
 
@@ -358,19 +356,19 @@ arc its latest, and the top balances the midpoint.
      - 149.0
      - 116.0
 
-On the sixteenth run's closed top, sign-off read the clock at the top's
-own registers a mean 445 ps after the ``clk`` pin at SS (338 ps at TT,
-277 ps at FF), 76 ps of skew among them at SS, and the registers on port
-paths within 38.6 ps of the mean (the limit is 58.8 ps). Flat timing of
-both levels, which also sees the tiles' registers, gives the skew across
-both in its reports (``build/checks/flat_timing``); it was not tabulated
-for this run. The sixth run's table, before the repeater bay moved tile
+On the closed top, sign-off read the clock at the top's own registers a
+mean 451 ps after the ``clk`` pin at SS, the register nearest the mean at
+453, 343 and 281 ps at SS, TT and FF, 79 ps of skew among them at SS, and
+the registers on port paths within 40.8 ps of the mean (the limit is
+58.8 ps). Across both levels flat timing puts the mean at 480 ps at SS,
+since the tiles' registers come 40 ps after the spine's; its skew across
+both levels was not tabulated. The sixth run's table, before the repeater bay moved tile
 columns 4 to 7 and their taps 3.24 um east, is in *Bokhtar-VPU
 specification*, section Clocking.
 
 The top's own Liberty views also carry clock-tree arcs on ``clk``, but in
-the sixteenth run's views the min arc is larger than the max arc (379 and
-282 ps at SS), which is not yet explained. Until it is, the SoC should
+its slow view the min arc is larger than the max arc (384 and 288 ps on
+the rise), which is not yet explained. Until it is, the SoC should
 balance against the arrival figures above and not against those arcs.
 
 A top of one's own must bring each tile's ``clk`` pin so far ahead of its
@@ -383,8 +381,14 @@ Port budgets
 The port delays of both levels count from the mean clock arrival at that
 level's own registers (``at_mean_arrival`` from the sign-off command's
 ``sdc.tcl``, which names the register clock pin nearest the mean as the
-reference). At the top that is 445 ps after ``clk`` at SS on the sixteenth
-run.
+reference). At the top that is 451 ps after ``clk`` at SS on the layout
+of ``make signoff`` at ``384f66a``. Timed flat across both levels, the
+same SDC counts the tiles' registers too, which are clocked
+``TILE_CLOCK_LATE`` (40 ps) after the spine's, and puts the mean at 480 ps:
+every path from an input port there has 29 ps less slack than in the
+top's own timing. The budgets below hold against the top's own registers,
+as sign-off times them; an SoC that places the block's inputs against the
+mean across both levels must give them those 29 ps.
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded
 with 10 fF. Setup uncertainty is 35 ps and hold uncertainty 10 ps, with a
 5% derate on cells and nets. Every minimum delay is 0.
@@ -461,13 +465,15 @@ in *Bokhtar-VPU specification*, section Port budgets of the tile.
      - 530
 
 The signed-off tile meets its budgets with +1.4 ps of setup at SS and
-+8.3 ps of hold at FF (``runs/top_route_fifteenth.rst``). The sixteenth
-run's closed top missed setup at SS by 3.1 ps on five paths from
-``stall`` into the port column's registers (2.8 ps on three after its
-leakage-recovery ECO), and met it at TT (+86.2 ps) and FF (+122.9 ps),
-with hold met at every corner (+10.0 ps at FF). Timed flat across both
-levels it gave -63 ps of setup at SS, from ``pk_mask`` in the spine into
-the tiles' ``n3_shift`` (``runs/top_route_sixteenth.rst``).
++8.3 ps of hold at FF. The signed-off top meets them with +2.8 ps of
+setup at SS (+3.0 ps after its leakage-recovery ECO), +111.2 ps at TT and
++158.4 ps at FF, and hold at every corner (+9.8 ps at FF). Timed flat
+across both levels it gives -29 ps of setup at SS, on paths from the
+input ports, whose budgets count there from the later mean above, and
+-7.4 ps on paths from the tiles' ``n1_re``, ``n1_im`` and accumulators into
+the spine's ``pk_mask`` and ``loop_mask``, which the top's own timing reads
+at +9.6 ps and more; that gap was not traced
+(``runs/top_route_seventeenth.rst``).
 
 Reset, stall and flush at the ports
 -----------------------------------
@@ -500,10 +506,6 @@ and acceptance, and Cases):
   cycle. A load use without ``ld_valid``, or ``ld_valid`` without a load
   use, sets the operation error flag in ``status``.
 
-At commit ``521a701`` the port column's load and store registers take
-``stall`` and ``rst_n`` at their D inputs instead of in their clock-gate
-enables, and the outcome at the ports is the same.
-
 Scan
 ----
 
@@ -532,7 +534,7 @@ placement.
        1,522 flip-flops (cut by x into 32 segments of 34 to 48, the port
        column first, each swept in bands of two rows), then through tile
        chain k mod 4 of lane k/4 and of lane k/4 + 8, to ``scan_out[k]``
-     - up to 732, 23,410 in all (``runs/top_route_sixteenth.rst``)
+     - up to 732, 23,410 in all (``runs/top_route_seventeenth.rst``)
 
 For example, top chain 13 runs through segment 13, then chain 1 of lane 3
 and chain 1 of lane 11. Each scan port has its own buffer at the pin.
@@ -566,7 +568,9 @@ netlists and SPEF are never committed, so each delivery rebuilds them.
    * - Liberty at SS, TT and FF
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - ``write_timing_model``, one session per corner, with the final SDC
-       less its ``set_driving_cell`` and that corner's parasitics
+       less its ``set_driving_cell`` and that corner's parasitics; its
+       checks then become tables over the input's transition, with the
+       SDC's derates (``flow/view_checks.tcl``)
    * - gate-level netlist
      - ``LEVEL.v``
      - copied from the ECO's final stage
@@ -582,16 +586,21 @@ netlists and SPEF are never committed, so each delivery rebuilds them.
      - copied from ``constraints/``
 
 The Liberty views leave the driving cell out because ``write_timing_model``
-would otherwise count it into every arc. They carry no on-chip variation
-either: ``write_timing_model`` leaves ``set_timing_derate`` out of the
-arcs it writes (OpenROAD issue 4359), and its setup and hold checks are
-scalars, taken with no transition at the pin. A timer that reads the
-tile's view with a 5% derate derates its clock-to-output arcs as cell
-delays, but not its checks: at SS the tile's view gave ``pk_shift[3]`` a
-setup check 38 ps smaller than the tile's netlist gives it flat
-(``runs/top_route_fourteenth.rst``). Paths into the tiles are therefore
-judged by the project's flat timing, which misses at SS on the sixteenth
-run (-63 ps). The SDC views source
+would otherwise count it into every arc. ``write_timing_model`` also
+leaves ``set_timing_derate`` out (OpenROAD issue 4359) and writes each
+input's setup and hold checks as scalars, taken with no transition at the
+pin. A timer that reads a view with a 5% derate derates its
+clock-to-output arcs as cell delays, but not its checks. So
+``flow/view_checks.tcl`` rewrites each corner's view, in the same session,
+with every check as a table over the input's transition (5 to 320 ps,
+``VIEW_CHECK_TRANSITIONS`` in ``flow/views.mk``): the level's own timer
+gives each input's setup and hold slack with the SDC's derates at each
+transition and once without derate at none, as ``write_timing_model``
+took it, and the difference is added to the scalar. On the tile's slow
+view the derates add 36 ps to a setup check at 5 ps, and ``pk_shift[3]``'s
+setup check rises from -36.0 ps (rise) to -9.4 ps at 5 ps and 52.6 ps at
+320 ps. Clock-to-output arcs and the clock-tree arcs stay as
+``write_timing_model`` writes them. The SDC views source
 ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so a timer that reads them
 needs that file or an explicit reference pin in its place.
 
@@ -609,14 +618,14 @@ master before the detailed router runs (``runs/top_route_sixth.rst``). The
 handed-off files are never edited.
 
 The tile's views in ``build/views/vpu_tile`` come from its leakage-recovery
-ECO, signed off with ``signoff/vpu_tile_eco.toml`` (``runs/top_route_ninth.rst``),
-and the top is built against them from its floorplan on. The top's views come
+ECO, signed off with ``signoff/vpu_tile_eco.toml`` in the seventeenth
+run's ``make signoff`` (``runs/top_route_seventeenth.rst``), and the top is built against them from its floorplan on. The top's views come
 from its own leakage-recovery ECO.
 
 What was checked
 ----------------
 
-.. list-table:: Checks on the delivered levels: the tile from ``make signoff`` at ``6bceb0f`` (``runs/top_route_fifteenth.rst``), the top from its sixteenth run (``runs/top_route_sixteenth.rst``)
+.. list-table:: Checks on the delivered levels, the seventeenth run (``runs/top_route_seventeenth.rst``)
    :header-rows: 1
 
    * - Check
@@ -624,36 +633,36 @@ What was checked
      - Top
    * - whole ``signoff`` run, closed database
      - SIGNOFF PASS, 27 checks
-     - SIGNOFF FAIL: 27 checks passed, setup at SS failed, slew open
+     - SIGNOFF PASS, 29 checks
    * - whole ``signoff`` run, leakage-recovery ECO
      - SIGNOFF PASS, 28 checks
-     - SIGNOFF FAIL: 28 checks passed, setup at SS (-2.8 ps) failed,
-       slew open
+     - SIGNOFF PASS, 30 checks
    * - DRC and LVS, the top's GDS with the tile's merged
      - clean
      - clean
    * - setup at SS, hold at FF (closed)
      - +1.4 ps, +8.3 ps
-     - -3.1 ps (5 endpoints), +10.0 ps
+     - +2.8 ps, +9.8 ps
    * - slew, 0.32 ns at SS
      - met
-     - 1 pin over (0.327 ns), a spine buffer on ``acc_shift[2]``
+     - met (0.302 ns at worst)
    * - static IR drop
      - 0.14%
      - 1.22%
    * - flat timing across both levels, after both ECOs
      -
-     - functional setup -63 ps at SS, +66 ps at TT, +107 ps at FF; shift
-       met at every corner; hold met at every corner in both modes; all
-       23,410 registers clocked
+     - functional setup -29 ps at SS (TNS -9.58 ns; the input ports and
+       11 paths from the tiles into the spine), +78 ps at TT, +129 ps at
+       FF; shift met at every corner; hold met at every corner in both
+       modes; all 23,410 registers clocked
    * - scan shift through every chain
      - 4 chains
      - 32 chains, 23,410 flip-flops
 
 The following was not checked:
 
-- the top through a whole sign-off that passes: it misses setup at SS by
-  3.1 ps and slew on one pin (``runs/top_route_sixteenth.rst``);
+- flat timing that passes: it misses at SS as above, listed in
+  ``signoff/pending``;
 - the top's views in any SoC, and the clock-tree arcs of its Liberty views;
 - current density at the source points and in the mesh, which sign-off
   reports but does not judge, and any bump array other than the one above;

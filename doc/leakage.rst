@@ -83,49 +83,49 @@ at each corner. On the tenth run, whose closed top missed setup, the
 script let every cell use slack down to that worst, and an output path
 that met came to miss by 9.7 ps; since then, where the start misses, no
 endpoint that met may come to miss (``runs/top_route_tenth.rst``). The
-closed top of the sixteenth run misses setup by 3.14 ps at SS in this
-script's timing, so that is its setup floor, and five endpoints that miss
-may miss by no more than they did; hold keeps its 2 ps margin:
+delivered closed top meets setup at SS (+2.80 ps in this script's timing),
+so the setup floor is that figure, through every swapped cell too, and
+hold keeps its 2 ps margin:
 
-.. list-table:: Slot top, its own cells, ``make leakage-top`` on the sixteenth run (commit ``d2e7b58``)
+.. list-table:: Slot top, its own cells, ``make leakage-top`` on the seventeenth run (commit ``716e7c8``)
    :header-rows: 1
 
    * - Figure
      - Closed top
      - After the ECO
    * - leakage at TT
-     - 55.95 uW
-     - 31.98 uW
+     - 54.38 uW
+     - 28.37 uW
    * - leakage at SS
-     - 409.97 uW
-     - 264.42 uW
+     - 398.98 uW
+     - 240.12 uW
    * - SLVT, by count and by area
-     - 3,141 (22.2%), 332.0 um2 (15.7%)
-     - 795 (5.6%), 100.2 um2 (4.7%)
+     - 3,135 (22.1%), 325.9 um2 (15.3%)
+     - 684 (4.8%), 81.2 um2 (3.8%)
    * - LVT
-     - 6,041 (42.7%), 1,176.6 um2 (55.5%)
-     - 6,084 (43.0%), 1,197.3 um2 (56.4%)
+     - 6,037 (42.5%), 1,176.8 um2 (55.4%)
+     - 5,384 (37.9%), 1,132.4 um2 (53.3%)
    * - RVT
-     - 4,971 (35.1%), 612.7 um2 (28.9%)
-     - 7,274 (51.4%), 823.8 um2 (38.8%)
+     - 5,032 (35.4%), 622.7 um2 (29.3%)
+     - 8,136 (57.3%), 911.7 um2 (42.9%)
    * - worst setup at SS, TT, FF (functional)
-     - -3.14, +86.23, +122.89 ps
-     - -2.81, +89.18, +126.91 ps
+     - +2.80, +111.19, +159.12 ps
+     - +2.99, +101.27, +147.40 ps
    * - worst hold at SS, TT, FF
-     - +29.36, +17.79, +10.01 ps
-     - +29.36, +17.79, +10.01 ps
+     - +23.06, +17.63, +9.78 ps
+     - +24.70, +17.63, +9.78 ps
 
-2,948 cells were swapped (1,701 of them from SLVT to RVT) and 4,669 swaps
-taken back; 1,879 cells on clock nets were held. The closed top has one
-slew or capacitance miss in this script's timing, and the ECO added none.
-What flat timing across both levels and sign-off make of the result is in
-``runs/top_route_sixteenth.rst``.
+3,304 cells were swapped (2,251 of them from SLVT to RVT) and 4,107 swaps
+taken back; 1,881 cells on clock nets were held. Neither the closed top
+nor the ECO has a slew or capacitance miss in this script's timing. What
+flat timing across both levels and sign-off make of the result is in
+``runs/top_route_seventeenth.rst``.
 
 With its sixteen tiles, each counted once at its own figure, the slot
-leaks 494.0 uW at TT before both ECOs (16 x 27.38 + 55.95) and 187.8 uW
-after (16 x 9.74 + 31.98); at SS 3.67 mW before and 1.73 mW after
-(16 x 203.87 + 409.97 and 16 x 91.33 + 264.42 uW), the tile from the
-fifteenth run at ``6bceb0f`` and the top from the sixteenth.
+leaks 492.5 uW at TT before both ECOs (16 x 27.38 + 54.38) and 184.2 uW
+after (16 x 9.74 + 28.37); at SS 3.66 mW before and 1.70 mW after
+(16 x 203.87 + 398.98 and 16 x 91.33 + 240.12 uW), both levels from the
+seventeenth run.
 
 Sixteen tiles at 9.74 uW each are 155.8 uW at TT and, at 91.33 uW, 1.46 mW
 at SS, before the top's own cells.

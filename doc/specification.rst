@@ -637,11 +637,12 @@ their far ends, 78 of them over the limit (``runs/top_route_fourteenth.rst``):
 200 um of M6 varies little in resistance, but a segment between
 neighbours at the minimum spacing carried up to 64 fF where a freer one
 carried 42 fF. A wider spacing on the slowest segments and a second
-``BUFx12f`` in the spine for them (``flow/vpu_top/mantissa_slew.tcl``, off
-by default) were tried in the top's ECO, and neither routed to the end. On
+``BUFx12f`` in the spine for them (``flow/vpu_top/mantissa_slew.tcl``,
+which no stage sources now) were tried in the top's ECO, and neither routed to the end. On
 the 16-entry layout, with the port registers at their pins' heights, no
-segment end is over the limit; sign-off's one slew miss is a spine buffer
-on ``acc_shift[2]`` at 0.327 ns (``runs/top_route_sixteenth.rst``).
+segment end is over the limit, and the top's ECO takes any driver that
+still breaks it on the routed parasitics to a stronger cell of its
+family; sign-off reads 0.302 ns at worst (``runs/top_route_seventeenth.rst``).
 
 ``ld_data`` and ``st_data`` pins are on the west edge, split between the
 upper and lower halves by the row of their lane, with the exponents and the

@@ -520,6 +520,46 @@ area the standard-cell area in um2 without taps and fill.
      - 0
      - 2,121
      - ``top_route_sixteenth.rst``
+   * - top, seventeenth run, trial: tile views with check tables, band twins of 24 (``b18b537``)
+     - top
+     - global route, 0 overflow
+     - -0.030 (global route's repair, flow's view)
+     -
+     -
+     - 0
+     -
+     -
+     - ``top_route_seventeenth.rst``
+   * - top, seventeenth run, trial: and eight column groups (``9dd8631``)
+     - top
+     - global route, 0 overflow
+     - +0.002 (global route's repair, flow's view)
+     -
+     -
+     - 0
+     -
+     -
+     - ``top_route_seventeenth.rst``
+   * - both levels, seventeenth run: ``make signoff`` from an empty ``build/`` (``384f66a``)
+     - top
+     - sign-off, closed top (SIGNOFF FAIL: setup at SS)
+     - -0.017
+     - -0.305
+     - 0.010
+     - 0
+     - 0
+     - 2,126
+     - ``top_route_seventeenth.rst``
+   * - top, seventeenth run: the ECO, leakage ECO and views again (``716e7c8``)
+     - top
+     - sign-off, closed top (SIGNOFF PASS)
+     - +0.003
+     - 0
+     - 0.010
+     - 0
+     - 0
+     - 2,125
+     - ``top_route_seventeenth.rst``
 
 Records that decided something without a layout: ``sizing.rst`` (cell
 counts and the register-file depth) and ``bench.rst`` (throughput window and
