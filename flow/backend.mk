@@ -95,17 +95,20 @@ final-tile: $(backend_tile)/final.done
 ECO_HOLD_MARGIN ?= 10
 ECO_SETUP_MARGIN ?= 10
 ECO_REPAIR ?= 1
-# The top's own setup margin. Flat timing across both levels needs about
-# 40 ps more than the top's own view on the paths into the tiles and from
-# the input ports: the tile's Liberty view carries no on-chip variation
-# (write_timing_model leaves set_timing_derate out), and flat timing counts
-# the tiles' registers into the mean clock arrival that the port budgets
-# start from. On the thirteenth run's trial the top's own view gave +16.4 ps
-# from pk_mask[35] into lane 1's pk_shift[3] and +9.8 ps from stall into the
-# spine's loop gate, and flat timing -21.6 and -22.5 ps
-# (runs/top_route_fourteenth.rst). At 45 ps the ECO's repair ended at
-# +21.3 ps in its own view on a trial whose route did not finish, so the
-# default stays at the tile's 10 ps until a whole trial has run.
+# The top's own hold margin. Its second round repairs hold on the first
+# round's routed parasitics, and routing its own buffers then moves the
+# fast corner's hold by a fraction of a picosecond: repaired to 10 ps on
+# the seventeenth run, the top signed off at +9.8 ps at FF, with 26
+# endpoints under 11 ps and 86 under 12 ps (runs/top_route_eighteenth.rst).
+ECO_TOP_HOLD_MARGIN ?= 12
+eco_hold_margin_vpu_tile = $(ECO_HOLD_MARGIN)
+eco_hold_margin_vpu_top = $(ECO_TOP_HOLD_MARGIN)
+# The top's own setup margin, the tile's by default. On the thirteenth
+# run's trial a margin of 45 ps ended the ECO's repair at +21.3 ps in its
+# own view, on a trial whose route did not finish
+# (runs/top_route_fourteenth.rst). Flat timing across both levels reads
+# what the top's view of the tiles leaves out (doc/integration.rst, Port
+# budgets and Hand-off views).
 ECO_TOP_SETUP_MARGIN ?= $(ECO_SETUP_MARGIN)
 eco_setup_margin_vpu_tile = $(ECO_SETUP_MARGIN)
 eco_setup_margin_vpu_top = $(ECO_TOP_SETUP_MARGIN)
@@ -126,7 +129,7 @@ define backend_eco
 	cp $(backend)/$(1)/results/asap7/$(1)/$(or $(6),base)/6_final.odb $(backend)/$(1)/results/asap7/$(1)/$(or $(7),eco)/6_eco_input.odb
 	cp $(backend)/$(1)/results/asap7/$(1)/$(or $(6),base)/6_final.sdc $(backend)/$(1)/results/asap7/$(1)/$(or $(7),eco)/6_eco_input.sdc
 	cp $(backend)/$(1)/results/asap7/$(1)/$(or $(6),base)/6_final.spef $(backend)/$(1)/results/asap7/$(1)/$(or $(7),eco)/6_eco_input.spef
-	$(call backend_orfs,$(1),$(2)) FLOW_VARIANT=$(or $(7),eco) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	$(call backend_orfs,$(1),$(2)) FLOW_VARIANT=$(or $(7),eco) ECO_HOLD_MARGIN=$(eco_hold_margin_$(1)) \
 		ECO_SETUP_MARGIN=$(eco_setup_margin_$(1)) ECO_REPAIR=$(ECO_REPAIR) \
 		ECO_LATE_GATES='$(3)' ECO_LATE_CELL=$(ECO_LATE_CELL) $(5) \
 		run RUN_SCRIPT=$(CURDIR)/$(4) RUN_LOG_NAME_STEM=6_eco
@@ -249,7 +252,7 @@ $(backend_top)/eco.sum: flow/eco_repair.tcl flow/vpu_top/eco_repair.tcl flow/vpu
 		flow/vpu_top/mantissa_layers.tcl flow/vpu_top/tile_obstructions.tcl \
 		flow/vpu_top/detours.tcl FORCE \
 		| $(backend_top)/final.done
-	$(call checksum,$(ECO_HOLD_MARGIN) $(ECO_TOP_SETUP_MARGIN) $(ECO_REPAIR) $(ECO_TOP_LATE_GATES) $(ECO_LATE_CELL) \
+	$(call checksum,$(ECO_TOP_HOLD_MARGIN) $(ECO_TOP_SETUP_MARGIN) $(ECO_REPAIR) $(ECO_TOP_LATE_GATES) $(ECO_LATE_CELL) \
 		$(eco_top_settings) $(mantissa_settings) $(top_grt_settings) rounds=base:eco_first:eco,$(backend_top)/final.done)
 $(backend_top)/eco.done: $(backend_top)/eco.sum
 	$(call backend_eco,vpu_top,$(TOP_SDC),$(ECO_TOP_LATE_GATES),flow/vpu_top/eco_repair.tcl,\
