@@ -21,10 +21,32 @@ LEAKAGE_HOLD_MARGIN ?= 2
 LEAKAGE_TOP_THROUGH_MARGIN ?= 0
 leakage_through_margin_vpu_tile = 0
 leakage_through_margin_vpu_top = $(LEAKAGE_TOP_THROUGH_MARGIN)
+# What the top's swaps keep for flat timing across both levels, which the
+# top's own timing does not read (flow/flat_margins.tcl). Flat timing counts
+# the port budgets from the mean clock arrival over all registers, the
+# tiles' included, which on the seventeenth run was 29.1 ps later than the
+# mean over the top's own that its SDC takes (doc/integration.rst, Port
+# budgets): each max port delay grows by LEAKAGE_TOP_PORT_MARGIN (ps). On
+# the path from lane 1's accumulator to loop_mask[7] in the spine the
+# tile's view put the output 3.2 ps earlier than flat timing put the
+# driver inside the tile, and the wire from there read 5.8 ps shorter,
+# 10.4 ps in all with the slower slew at the next cell, on a clock-to-output
+# arc of 794 ps: the tiles' arcs take LEAKAGE_TOP_BLOCK_DERATE late in
+# place of the SDC's 1.05, 1.5% more. On that run's database the swaps took
+# flat timing from -14.5 ps on 36 endpoints to -29 ps on 812, the port
+# column's among them; with these margins, to -13.8 ps on 85
+# (runs/top_route_eighteenth.rst).
+LEAKAGE_TOP_PORT_MARGIN ?= 30
+LEAKAGE_TOP_BLOCK_DERATE ?= 1.066
+leakage_port_margin_vpu_tile = 0
+leakage_port_margin_vpu_top = $(LEAKAGE_TOP_PORT_MARGIN)
+leakage_block_derate_vpu_tile =
+leakage_block_derate_vpu_top = $(LEAKAGE_TOP_BLOCK_DERATE)
 
 # $(call leakage_settings,LEVEL)
 leakage_settings = LEAKAGE_THRESHOLDS='$(LEAKAGE_THRESHOLDS)' LEAKAGE_SETUP_MARGIN=$(LEAKAGE_SETUP_MARGIN) \
-	LEAKAGE_HOLD_MARGIN=$(LEAKAGE_HOLD_MARGIN) LEAKAGE_THROUGH_MARGIN=$(leakage_through_margin_$(1))
+	LEAKAGE_HOLD_MARGIN=$(LEAKAGE_HOLD_MARGIN) LEAKAGE_THROUGH_MARGIN=$(leakage_through_margin_$(1)) \
+	LEAKAGE_PORT_MARGIN=$(leakage_port_margin_$(1)) LEAKAGE_BLOCK_LATE_DERATE=$(leakage_block_derate_$(1))
 
 # $(call leakage_results,LEVEL) and $(call leakage_reports,LEVEL)
 leakage_results = $(backend)/$(1)/results/asap7/$(1)/leakage
@@ -82,7 +104,7 @@ leakage_stamps := $(backend)/stamps
 
 .PHONY: leakage-tile leakage-top
 
-$(leakage_stamps)/vpu_tile_leakage/leakage.sum: flow/leakage_eco.tcl flow/leakage.mk flow/seq_libraries.sh $(tile_flow) \
+$(leakage_stamps)/vpu_tile_leakage/leakage.sum: flow/leakage_eco.tcl flow/flat_margins.tcl flow/leakage.mk flow/seq_libraries.sh $(tile_flow) \
 		constraints/vpu_tile_func.sdc constraints/vpu_tile_shift.sdc FORCE
 	$(call checksum,$(dont_use) $(call leakage_settings,vpu_tile),$(call leakage_sources,vpu_tile))
 $(leakage_stamps)/vpu_tile_leakage/leakage.done: $(leakage_stamps)/vpu_tile_leakage/leakage.sum
@@ -92,7 +114,7 @@ $(leakage_stamps)/vpu_tile_leakage/leakage.done: $(leakage_stamps)/vpu_tile_leak
 leakage-tile: $(leakage_stamps)/vpu_tile_leakage/leakage.done
 
 # the top, against the tile's views
-$(leakage_stamps)/vpu_top_leakage/leakage.sum: flow/leakage_eco.tcl flow/leakage.mk flow/seq_libraries.sh $(top_flow) \
+$(leakage_stamps)/vpu_top_leakage/leakage.sum: flow/leakage_eco.tcl flow/flat_margins.tcl flow/leakage.mk flow/seq_libraries.sh $(top_flow) \
 		constraints/vpu_top_func.sdc constraints/vpu_top_shift.sdc FORCE
 	$(call checksum,$(dont_use) $(call leakage_settings,vpu_top),$(call leakage_sources,vpu_top) \
 		$(foreach corner,$(views_corners),$(views_tile)/vpu_tile_$(corner).lib))

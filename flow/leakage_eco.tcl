@@ -59,7 +59,21 @@ foreach corner $corners {
 # scan_en is held low in the functional mode, as sign-off times it. The
 # shift SDC holds it high itself.
 set ::clock_tree_built 1
-read_sdc $::env(LEAKAGE_SDC)
+# In the functional mode the swaps may also keep what flat timing across
+# both levels reads and this level's own timing does not (flow/leakage.mk,
+# flow/flat_margins.tcl): each max port delay grows by LEAKAGE_PORT_MARGIN,
+# and the blocks' delay arcs take the late derate LEAKAGE_BLOCK_LATE_DERATE.
+# The functional mode's figures below are then those of this stricter view;
+# the shift mode, and sign-off, time the SDC as it stands.
+source [file join [file dirname [info script]] flat_margins.tcl]
+if {$mode eq "func" && $::env(LEAKAGE_PORT_MARGIN) != 0} {
+  read_sdc_port_margin $::env(LEAKAGE_SDC) $::env(LEAKAGE_PORT_MARGIN)
+} else {
+  read_sdc $::env(LEAKAGE_SDC)
+}
+if {$mode eq "func" && $::env(LEAKAGE_BLOCK_LATE_DERATE) ne ""} {
+  derate_blocks_late $::env(LEAKAGE_BLOCK_LATE_DERATE)
+}
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 }

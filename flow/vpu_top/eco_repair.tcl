@@ -77,7 +77,7 @@ proc upsize_slew_drivers {} {
     }
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
     if {[llength $pin] != 1} {
-      utl::warn FLW 1112 "Slew violator $name is no single pin; it is left."
+      utl::warn FLW 1114 "Slew violator $name is no single pin; it is left."
       lappend left $name
       continue
     }
@@ -121,7 +121,7 @@ proc upsize_slew_drivers {} {
       lappend left $name
     }
   }
-  utl::info FLW 1113 "[llength $upsized] drivers upsized on the routed slew: [join $upsized {; }];\
+  utl::info FLW 1115 "[llength $upsized] drivers upsized on the routed slew: [join $upsized {; }];\
     [llength $left] slew violators left: [lrange $left 0 9]"
 }
 
