@@ -112,6 +112,15 @@ eco_hold_margin_vpu_top = $(ECO_TOP_HOLD_MARGIN)
 ECO_TOP_SETUP_MARGIN ?= $(ECO_SETUP_MARGIN)
 eco_setup_margin_vpu_tile = $(ECO_SETUP_MARGIN)
 eco_setup_margin_vpu_top = $(ECO_TOP_SETUP_MARGIN)
+# The top's setup repair raises each max port delay by the margin that its
+# leakage-recovery ECO keeps for flat timing across both levels
+# (LEAKAGE_TOP_PORT_MARGIN, flow/leakage.mk). On the seventeenth run's
+# closed top flat timing missed by 14.5 ps on 36 endpoints, from stall into
+# the tiles' clock-gate enables and from ld_valid, where sign-off read
+# about 15 ps of slack.
+ECO_TOP_PORT_MARGIN ?= $(LEAKAGE_TOP_PORT_MARGIN)
+eco_port_margin_vpu_tile = 0
+eco_port_margin_vpu_top = $(ECO_TOP_PORT_MARGIN)
 # clock gates that the ECO clocks one buffer later (flow/eco_repair.tcl)
 ECO_LATE_GATES ?= u_vrf.g_entry*u_icg
 ECO_LATE_CELL ?= BUFx4_ASAP7_75t_R
@@ -130,14 +139,14 @@ define backend_eco
 	cp $(backend)/$(1)/results/asap7/$(1)/$(or $(6),base)/6_final.sdc $(backend)/$(1)/results/asap7/$(1)/$(or $(7),eco)/6_eco_input.sdc
 	cp $(backend)/$(1)/results/asap7/$(1)/$(or $(6),base)/6_final.spef $(backend)/$(1)/results/asap7/$(1)/$(or $(7),eco)/6_eco_input.spef
 	$(call backend_orfs,$(1),$(2)) FLOW_VARIANT=$(or $(7),eco) ECO_HOLD_MARGIN=$(eco_hold_margin_$(1)) \
-		ECO_SETUP_MARGIN=$(eco_setup_margin_$(1)) ECO_REPAIR=$(ECO_REPAIR) \
+		ECO_SETUP_MARGIN=$(eco_setup_margin_$(1)) ECO_PORT_MARGIN=$(eco_port_margin_$(1)) ECO_REPAIR=$(ECO_REPAIR) \
 		ECO_LATE_GATES='$(3)' ECO_LATE_CELL=$(ECO_LATE_CELL) $(5) \
 		run RUN_SCRIPT=$(CURDIR)/$(4) RUN_LOG_NAME_STEM=6_eco
 	cp $(backend)/$(1)/results/asap7/$(1)/$(or $(7),eco)/6_1_fill.sdc $(backend)/$(1)/results/asap7/$(1)/$(or $(7),eco)/5_route.sdc
 	$(call backend_orfs,$(1),$(2)) FLOW_VARIANT=$(or $(7),eco) do-6_final.sdc do-6_report do-gds
 endef
 
-$(backend_tile)/eco.sum: flow/eco_repair.tcl FORCE | $(backend_tile)/final.done
+$(backend_tile)/eco.sum: flow/eco_repair.tcl flow/flat_margins.tcl FORCE | $(backend_tile)/final.done
 	$(call checksum,$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_REPAIR) $(ECO_LATE_GATES) $(ECO_LATE_CELL) \
 		$(ECO_FAST_GATES),$(backend_tile)/final.done)
 $(backend_tile)/eco.done: $(backend_tile)/eco.sum
@@ -248,11 +257,11 @@ ECO_DETOUR_MIN ?= 40
 ECO_TOP_SLEW_MARGIN ?= 5
 eco_top_settings = ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT) ECO_DETOUR_PATHS=$(ECO_DETOUR_PATHS) \
 	ECO_DETOUR_MIN=$(ECO_DETOUR_MIN) ECO_TOP_SLEW_MARGIN=$(ECO_TOP_SLEW_MARGIN)
-$(backend_top)/eco.sum: flow/eco_repair.tcl flow/vpu_top/eco_repair.tcl flow/vpu_top/repair_guard.tcl flow/route_trial.tcl \
+$(backend_top)/eco.sum: flow/eco_repair.tcl flow/flat_margins.tcl flow/vpu_top/eco_repair.tcl flow/vpu_top/repair_guard.tcl flow/route_trial.tcl \
 		flow/vpu_top/mantissa_layers.tcl flow/vpu_top/tile_obstructions.tcl \
 		flow/vpu_top/detours.tcl FORCE \
 		| $(backend_top)/final.done
-	$(call checksum,$(ECO_TOP_HOLD_MARGIN) $(ECO_TOP_SETUP_MARGIN) $(ECO_REPAIR) $(ECO_TOP_LATE_GATES) $(ECO_LATE_CELL) \
+	$(call checksum,$(ECO_TOP_HOLD_MARGIN) $(ECO_TOP_SETUP_MARGIN) $(ECO_TOP_PORT_MARGIN) $(ECO_REPAIR) $(ECO_TOP_LATE_GATES) $(ECO_LATE_CELL) \
 		$(eco_top_settings) $(mantissa_settings) $(top_grt_settings) rounds=base:eco_first:eco,$(backend_top)/final.done)
 $(backend_top)/eco.done: $(backend_top)/eco.sum
 	$(call backend_eco,vpu_top,$(TOP_SDC),$(ECO_TOP_LATE_GATES),flow/vpu_top/eco_repair.tcl,\

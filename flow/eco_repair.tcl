@@ -97,7 +97,16 @@ if {$::env(ECO_REPAIR)} {
     utl::error FLW 974 "No clock gate matches $::env(ECO_LATE_GATES)."
   }
   set ::clock_tree_built 1
-  source $::env(BACKEND_SDC)
+  # With ECO_PORT_MARGIN the repair also keeps what flat timing across both
+  # levels reads on the ports and the level's own timing does not
+  # (flow/leakage.mk, flow/flat_margins.tcl); the SDC's own delays are set
+  # again before the SDC is written.
+  source [file join [file dirname [info script]] flat_margins.tcl]
+  if {$::env(ECO_PORT_MARGIN) != 0} {
+    read_sdc_port_margin $::env(BACKEND_SDC) $::env(ECO_PORT_MARGIN) source
+  } else {
+    source $::env(BACKEND_SDC)
+  }
   # released as in every flow stage (release_scan_en.tcl)
   unset_case_analysis [get_ports scan_en]
   set_propagated_clock [all_clocks]
@@ -110,6 +119,10 @@ if {$::env(ECO_REPAIR)} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   report_worst_slack -min
   report_worst_slack -max
+  if {$::env(ECO_PORT_MARGIN) != 0} {
+    restore_port_delays
+    report_worst_slack -max
+  }
 }
 
 # Only new and resized cells may move.
