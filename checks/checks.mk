@@ -19,7 +19,7 @@ NO_SPEF ?=
 
 own_checks := four-state scan-shift utilization vt-shares flat-timing
 
-.PHONY: checks $(own_checks) flat-timing-selftest
+.PHONY: checks $(own_checks) flat-timing-selftest flat-margins-selftest
 
 four-state:
 	checks/four_state
@@ -99,6 +99,22 @@ flat-timing-selftest:
 		echo "flat_timing_selftest: PASS the gated flip-flop fails as unclocked with the stock libraries and is timed with the copies"; \
 	else \
 		echo "flat_timing_selftest: FAIL see $(flat_timing_case_dir)"; \
+		exit 1; \
+	fi
+
+# The port margin and block derate that the top's ECO and leakage-recovery
+# ECO take for flat timing (flow/flat_margins.tcl), on the same netlist
+flat_margins_case_dir := build/checks/flat_margins_selftest
+flat-margins-selftest:
+	@mkdir -p $(flat_margins_case_dir)
+	@FLOW_HOME=$(FLOW_HOME) timeout 300 openroad -no_splash -no_init -threads 1 -exit \
+		tests/cases/flat_margins_case.tcl > $(flat_margins_case_dir)/case.log 2>&1; \
+	status=$$?; \
+	grep '^flat_margins_case' $(flat_margins_case_dir)/case.log; \
+	if [ $$status -eq 0 ] && grep -qx 'flat_margins_case: PASS' $(flat_margins_case_dir)/case.log; then \
+		echo "flat_margins_selftest: PASS"; \
+	else \
+		echo "flat_margins_selftest: FAIL see $(flat_margins_case_dir)/case.log"; \
 		exit 1; \
 	fi
 
