@@ -13,13 +13,12 @@ the block, or to build a top of one's own from sixteen tiles.
 
 Both levels are signed off, each with its closed database and its
 leakage-recovery ECO, from which its views are written (*Bokhtar-VPU
-leakage recovery*). They come from the seventeenth run: ``make signoff``
-from an empty ``build/`` at commit ``384f66a``, and the top's ECO,
-leakage-recovery ECO and views again at ``716e7c8``
-(``runs/top_route_seventeenth.rst``). Flat timing across both levels
-misses setup at SS by 29 ps on paths from the input ports, whose budgets
-it counts from a later mean clock arrival (Port budgets), and by 7.4 ps on
-paths from the tiles into the spine. The outlines, tile positions, pins,
+leakage recovery*). They come from the eighteenth run: one ``make
+signoff`` from an empty ``build/`` at commit ``92d73df``
+(``runs/top_route_eighteenth.rst``). Flat timing across both levels
+misses setup at SS by 16 ps, on paths from ``stall`` and ``rst_n``, whose
+budgets it counts from a later mean clock arrival (Port budgets), and by
+1.8 ps on one path from a tile into the spine. The outlines, tile positions, pins,
 timing, power and checks below are those of that layout unless a figure
 names another run.
 
@@ -46,8 +45,8 @@ Outlines
      - M1 to M9 over the whole block
 
 The tile's figures are read from its final database and LEF view, and the
-top's die and core from its floorplan stage, as the seventeenth run's
-``make signoff`` built both (``runs/top_route_seventeenth.rst``). The tile's outline holds its cells at 62% utilization, and its
+top's die and core from its floorplan stage, as the eighteenth run's
+``make signoff`` built both (``runs/top_route_eighteenth.rst``). The tile's outline holds its cells at 62% utilization, and its
 derivation is in ``runs/sizing.rst`` (section Sixteen entries). The top's
 die is the sum of what stands across it and up it
 (``flow/vpu_top/config.mk``):
@@ -79,7 +78,7 @@ for columns 4 to 7, where the 5.4 um bay takes the place of a 2.16 um
 channel. The upper row's north edge lies on the core's north edge and the
 lower row's south edge on the core's south edge.
 
-.. list-table:: Tile positions at the floorplan stage of the seventeenth run
+.. list-table:: Tile positions at the floorplan stage of the eighteenth run
    :header-rows: 1
 
    * - Tile column
@@ -169,7 +168,7 @@ Pins
 All 199 signal pins of the tile (96 inputs, 103 outputs) are on M5 at its
 south edge, the north edge in MX, each 0.024 um wide and 0.084 um deep, on
 a pitch of at least 0.096 um. They are grouped from west to east as follows,
-as the tile's LEF view of the seventeenth run places them.
+as the tile's LEF view of the eighteenth run places them.
 
 .. list-table:: Tile pins (x of each pin's west edge from the tile's west edge, in either orientation)
    :header-rows: 1
@@ -192,7 +191,7 @@ as the tile's LEF view of the seventeenth run places them.
 The top has 1,042 pins on its west edge, toward the vector memory, and 150
 on its east edge, toward dispatch and the scalar unit. The pins are placed
 with the floorplan, and the layers and heights below are those of the
-floorplan stage of the seventeenth run.
+floorplan stage of the eighteenth run.
 
 .. list-table:: Top pins
    :header-rows: 1
@@ -244,13 +243,13 @@ straps, 0.12 um wide, one VDD and one VSS strap every 2.976 um (13 VDD and
 the outer, VDD ring run from y = 0.684 to 82.476 um in the tile's frame,
 and the inner, VSS ring from y = 0.876 to 82.284 um. The tile's share of
 the static drop, 1%, is measured from these pins, and the signed-off tile
-reads 0.14% (``runs/top_route_seventeenth.rst``).
+reads 0.14% (``runs/top_route_eighteenth.rst``).
 So the top around it must feed every one of these straps, within its own 2%.
 
 The top does that with an M8 and M9 mesh over the whole die
 (``flow/vpu_top/pdn.tcl``):
 
-.. list-table:: Top supply grid at the floorplan stage of the seventeenth run
+.. list-table:: Top supply grid at the floorplan stage of the eighteenth run
    :header-rows: 1
 
    * - Layer
@@ -381,14 +380,21 @@ Port budgets
 The port delays of both levels count from the mean clock arrival at that
 level's own registers (``at_mean_arrival`` from the sign-off command's
 ``sdc.tcl``, which names the register clock pin nearest the mean as the
-reference). At the top that is 451 ps after ``clk`` at SS on the layout
-of ``make signoff`` at ``384f66a``. Timed flat across both levels, the
+reference). At the top that is 451 ps after ``clk`` at SS on the
+eighteenth run's layout (``make signoff`` at ``92d73df``). Timed flat across both levels, the
 same SDC counts the tiles' registers too, which are clocked
 ``TILE_CLOCK_LATE`` (40 ps) after the spine's, and puts the mean at 480 ps:
 every path from an input port there has 29 ps less slack than in the
 top's own timing. The budgets below hold against the top's own registers,
 as sign-off times them; an SoC that places the block's inputs against the
-mean across both levels must give them those 29 ps.
+mean across both levels must give them those 29 ps. The top's ECO repairs
+setup, and its leakage-recovery ECO keeps its swaps, with every max port
+delay 30 ps more than the SDC's (``ECO_TOP_PORT_MARGIN``,
+``LEAKAGE_TOP_PORT_MARGIN``, ``flow/flat_margins.tcl``), so that a path
+from an input keeps those 29 ps wherever the repair reaches it; it did not
+reach ``stall`` into the tiles (below). Sign-off, the views and the SDC
+keep the budgets below. The output delays take the margin too, though
+a later mean gives an output more time.
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded
 with 10 fF. Setup uncertainty is 35 ps and hold uncertainty 10 ps, with a
 5% derate on cells and nets. Every minimum delay is 0.
@@ -465,15 +471,18 @@ in *Bokhtar-VPU specification*, section Port budgets of the tile.
      - 530
 
 The signed-off tile meets its budgets with +1.4 ps of setup at SS and
-+8.3 ps of hold at FF. The signed-off top meets them with +2.8 ps of
-setup at SS (+3.0 ps after its leakage-recovery ECO), +111.2 ps at TT and
-+158.4 ps at FF, and hold at every corner (+9.8 ps at FF). Timed flat
-across both levels it gives -29 ps of setup at SS, on paths from the
-input ports, whose budgets count there from the later mean above, and
--7.4 ps on paths from the tiles' ``n1_re``, ``n1_im`` and accumulators into
-the spine's ``pk_mask`` and ``loop_mask``, which the top's own timing reads
-at +9.6 ps and more; that gap was not traced
-(``runs/top_route_seventeenth.rst``).
++8.3 ps of hold at FF. The signed-off top meets them with +1.5 ps of
+setup at SS (+0.8 ps after its leakage-recovery ECO), +110.0 ps at TT and
++162.1 ps at FF, and hold at every corner (+12.0 ps at FF). Timed flat
+across both levels it gives -16 ps of setup at SS on 108 endpoints:
+``stall`` into the tiles' clock-gate enables (-15.6 ps), and ``stall`` and
+``rst_n`` into the port column and two of the spine's gate enables
+(-2.6 ps), whose budgets count there from the later mean above, and
+-1.8 ps on one path from a tile's ``n1_re`` into the spine's ``pk_mask``,
+which the tile's view reads faster than its netlist (Hand-off views).
+``stall`` reaches the tiles through the port column's inverter chain,
+whose cells the flow keeps at their own width
+(``runs/top_route_eighteenth.rst``).
 
 Reset, stall and flush at the ports
 -----------------------------------
@@ -534,7 +543,7 @@ placement.
        1,522 flip-flops (cut by x into 32 segments of 34 to 48, the port
        column first, each swept in bands of two rows), then through tile
        chain k mod 4 of lane k/4 and of lane k/4 + 8, to ``scan_out[k]``
-     - up to 732, 23,410 in all (``runs/top_route_seventeenth.rst``)
+     - up to 732, 23,410 in all (``runs/top_route_eighteenth.rst``)
 
 For example, top chain 13 runs through segment 13, then chain 1 of lane 3
 and chain 1 of lane 11. Each scan port has its own buffer at the pin.
@@ -600,7 +609,20 @@ took it, and the difference is added to the scalar. On the tile's slow
 view the derates add 36 ps to a setup check at 5 ps, and ``pk_shift[3]``'s
 setup check rises from -36.0 ps (rise) to -9.4 ps at 5 ps and 52.6 ps at
 320 ps. Clock-to-output arcs and the clock-tree arcs stay as
-``write_timing_model`` writes them. The SDC views source
+``write_timing_model`` writes them: tables over the output's load alone,
+taken from a clock port with no transition. The top's tree brings the
+tiles' clock pins about 28 ps of slew at SS, so on a path out of a tile
+the view reads less than the tile's own netlist does. On the seventeenth
+run's tile, the path from its accumulator to ``loop_mask[7]`` took 7.7 ps
+longer in the tile's own timing (no derate, 14.5 fF at the pin) with
+27.6 ps of slew at the clock port than with none. At the top, from lane
+1's accumulator to the spine's ``loop_mask[7]``, the view put the tile's output pin 3.2 ps earlier than flat timing put its
+driver inside the tile, and the wire from that driver read 5.8 ps shorter
+than the top's wire from the pin: with the slower slew at the next cell,
+10.4 ps on an arc of 794 ps. The top's leakage-recovery ECO gives the
+tiles' arcs a late derate of 1.066 in place of the SDC's 1.05
+(``LEAKAGE_TOP_BLOCK_DERATE`` in ``flow/leakage.mk``) so that its swaps
+keep that margin; sign-off and the views keep the plain derate. The SDC views source
 ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so a timer that reads them
 needs that file or an explicit reference pin in its place.
 
@@ -618,14 +640,15 @@ master before the detailed router runs (``runs/top_route_sixth.rst``). The
 handed-off files are never edited.
 
 The tile's views in ``build/views/vpu_tile`` come from its leakage-recovery
-ECO, signed off with ``signoff/vpu_tile_eco.toml`` in the seventeenth
-run's ``make signoff`` (``runs/top_route_seventeenth.rst``), and the top is built against them from its floorplan on. The top's views come
+ECO, signed off with ``signoff/vpu_tile_eco.toml`` in the eighteenth
+run's ``make signoff`` (``runs/top_route_eighteenth.rst``), and the top is
+built against them from its floorplan on. The top's views come
 from its own leakage-recovery ECO.
 
 What was checked
 ----------------
 
-.. list-table:: Checks on the delivered levels, the seventeenth run (``runs/top_route_seventeenth.rst``)
+.. list-table:: Checks on the delivered levels, the eighteenth run (``runs/top_route_eighteenth.rst``)
    :header-rows: 1
 
    * - Check
@@ -642,19 +665,19 @@ What was checked
      - clean
    * - setup at SS, hold at FF (closed)
      - +1.4 ps, +8.3 ps
-     - +2.8 ps, +9.8 ps
+     - +1.5 ps, +12.0 ps
    * - slew, 0.32 ns at SS
      - met
-     - met (0.302 ns at worst)
+     - met (0.302 ns at worst, 0.311 ns after the leakage-recovery ECO)
    * - static IR drop
      - 0.14%
      - 1.22%
    * - flat timing across both levels, after both ECOs
      -
-     - functional setup -29 ps at SS (TNS -9.58 ns; the input ports and
-       11 paths from the tiles into the spine), +78 ps at TT, +129 ps at
-       FF; shift met at every corner; hold met at every corner in both
-       modes; all 23,410 registers clocked
+     - functional setup -16 ps at SS (TNS -0.31 ns, 108 endpoints:
+       ``stall`` and ``rst_n``, and one path from a tile into the spine),
+       +98 ps at TT, +142 ps at FF; shift met at every corner; hold met at
+       every corner in both modes; all 23,410 registers clocked
    * - scan shift through every chain
      - 4 chains
      - 32 chains, 23,410 flip-flops

@@ -28,6 +28,19 @@ where the slack through it is at least the pass's threshold above the
 setup margin, or above zero where the closed database misses setup, so that
 a level that starts with misses keeps every met endpoint met.
 
+At the top the functional mode's timing is stricter than sign-off's in
+two ways, for flat timing across both levels, which reads less slack than
+the top's own timing on paths from the input ports and out of the tiles
+(``flow/flat_margins.tcl``, ``flow/leakage.mk``): every max port delay is
+30 ps more than the SDC's (``LEAKAGE_TOP_PORT_MARGIN``), and the tiles'
+arcs take a late derate of 1.066 in place of 1.05
+(``LEAKAGE_TOP_BLOCK_DERATE``). The closed top then starts below zero in
+this timing, on ``stall`` into the tiles' ``stall`` pins, so its floors
+are those of a level that starts with misses: no swapped cell may leave a
+path through it under zero, and no met endpoint may come to miss. The
+5 ps setup margin does not apply then. The output delays take the 30 ps
+too, which flat timing does not need.
+
 Held as they are: every cell on a clock net (buffers, inverters, clock
 gates and flip-flops, whose clock pins load the tree), every dont_touch
 cell (the top's stall and reset chains), the netlist, the placement, the
@@ -44,7 +57,7 @@ Leakage is the flow's own report of the same session (OpenSTA
 SPEF), before and after the swaps. The Vt shares are from
 ``flow/vt_report.py`` on the netlists before and after, standard cells only.
 
-.. list-table:: Lane tile, ``make leakage-tile`` inside ``make signoff`` at commit ``6bceb0f`` (fifteenth run)
+.. list-table:: Lane tile, ``make leakage-tile`` inside ``make signoff`` at commit ``6bceb0f`` (fifteenth run; the eighteenth run's gave the same figures)
    :header-rows: 1
 
    * - Figure
@@ -83,49 +96,54 @@ at each corner. On the tenth run, whose closed top missed setup, the
 script let every cell use slack down to that worst, and an output path
 that met came to miss by 9.7 ps; since then, where the start misses, no
 endpoint that met may come to miss (``runs/top_route_tenth.rst``). The
-delivered closed top meets setup at SS (+2.80 ps in this script's timing),
-so the setup floor is that figure, through every swapped cell too, and
-hold keeps its 2 ps margin:
+delivered closed top meets setup at SS in sign-off (+1.5 ps), and reads
+-28.48 ps on 5 endpoints in this script's stricter timing (above), so no
+swapped cell may leave a path under zero there, and hold keeps its 2 ps
+margin:
 
-.. list-table:: Slot top, its own cells, ``make leakage-top`` on the seventeenth run (commit ``716e7c8``)
+.. list-table:: Slot top, its own cells, ``make leakage-top`` in the eighteenth run (``make signoff`` at ``92d73df``); slack in the script's stricter timing
    :header-rows: 1
 
    * - Figure
      - Closed top
      - After the ECO
    * - leakage at TT
-     - 54.38 uW
-     - 28.37 uW
+     - 54.63 uW
+     - 28.87 uW
    * - leakage at SS
-     - 398.98 uW
-     - 240.12 uW
+     - 400.59 uW
+     - 244.16 uW
    * - SLVT, by count and by area
-     - 3,135 (22.1%), 325.9 um2 (15.3%)
-     - 684 (4.8%), 81.2 um2 (3.8%)
+     - 3,143 (21.9%), 327.7 um2 (15.4%)
+     - 665 (4.6%), 79.7 um2 (3.7%)
    * - LVT
-     - 6,037 (42.5%), 1,176.8 um2 (55.4%)
-     - 5,384 (37.9%), 1,132.4 um2 (53.3%)
+     - 6,033 (42.1%), 1,176.5 um2 (55.1%)
+     - 5,876 (41.0%), 1,179.7 um2 (55.3%)
    * - RVT
-     - 5,032 (35.4%), 622.7 um2 (29.3%)
-     - 8,136 (57.3%), 911.7 um2 (42.9%)
+     - 5,148 (35.9%), 630.8 um2 (29.5%)
+     - 7,783 (54.3%), 875.7 um2 (41.0%)
    * - worst setup at SS, TT, FF (functional)
-     - +2.80, +111.19, +159.12 ps
-     - +2.99, +101.27, +147.40 ps
+     - -28.48, +80.01, +132.77 ps
+     - -27.76, +80.68, +130.83 ps
    * - worst hold at SS, TT, FF
-     - +23.06, +17.63, +9.78 ps
-     - +24.70, +17.63, +9.78 ps
+     - +22.99, +19.65, +11.89 ps
+     - +22.90, +19.65, +12.02 ps
 
-3,304 cells were swapped (2,251 of them from SLVT to RVT) and 4,107 swaps
+3,246 cells were swapped (1,867 of them from SLVT to RVT) and 4,330 swaps
 taken back; 1,881 cells on clock nets were held. Neither the closed top
-nor the ECO has a slew or capacitance miss in this script's timing. What
-flat timing across both levels and sign-off make of the result is in
-``runs/top_route_seventeenth.rst``.
+nor the ECO has a slew or capacitance miss in this script's timing.
+Sign-off reads setup +1.5 ps at SS on the closed top and +0.8 ps after
+the ECO (``stall`` into lane 8's ``stall`` pin, and ``pk_mask[25]`` into
+lane 9's ``pk_shift[4]``). On the seventeenth run's database, whose ECO
+swapped without the stricter timing, the same script left 28.37 uW, 4.8%
+SLVT and 57.3% RVT, and flat timing missed by 29 ps on 812 endpoints,
+against 16 ps on 108 here (``runs/top_route_eighteenth.rst``).
 
 With its sixteen tiles, each counted once at its own figure, the slot
-leaks 492.5 uW at TT before both ECOs (16 x 27.38 + 54.38) and 184.2 uW
-after (16 x 9.74 + 28.37); at SS 3.66 mW before and 1.70 mW after
-(16 x 203.87 + 398.98 and 16 x 91.33 + 240.12 uW), both levels from the
-seventeenth run.
+leaks 492.7 uW at TT before both ECOs (16 x 27.38 + 54.63) and 184.7 uW
+after (16 x 9.74 + 28.87); at SS 3.66 mW before and 1.71 mW after
+(16 x 203.87 + 400.59 and 16 x 91.33 + 244.16 uW), both levels from the
+eighteenth run.
 
 Sixteen tiles at 9.74 uW each are 155.8 uW at TT and, at 91.33 uW, 1.46 mW
 at SS, before the top's own cells.

@@ -642,7 +642,8 @@ which no stage sources now) were tried in the top's ECO, and neither routed to t
 the 16-entry layout, with the port registers at their pins' heights, no
 segment end is over the limit, and the top's ECO takes any driver that
 still breaks it on the routed parasitics to a stronger cell of its
-family; sign-off reads 0.302 ns at worst (``runs/top_route_seventeenth.rst``).
+family; sign-off reads 0.302 ns at worst, 0.311 ns after the leakage-recovery
+ECO (``runs/top_route_eighteenth.rst``).
 
 ``ld_data`` and ``st_data`` pins are on the west edge, split between the
 upper and lower halves by the row of their lane, with the exponents and the

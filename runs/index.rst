@@ -560,6 +560,36 @@ area the standard-cell area in um2 without taps and fill.
      - 0
      - 2,125
      - ``top_route_seventeenth.rst``
+   * - top, eighteenth run, trial: leakage ECO with flat-timing margins on the seventeenth run's ECO (``9b01492``)
+     - top
+     - leakage ECO; flat timing -0.014 (85 endpoints)
+     - -0.027 (leakage ECO's stricter view)
+     -
+     - 0.010
+     -
+     -
+     -
+     - ``top_route_eighteenth.rst``
+   * - top, eighteenth run, trial: and the ECO with the port margin, from the routed top (``92d73df``)
+     - top
+     - leakage ECO; flat timing -0.016 (108 endpoints)
+     - -0.028 (leakage ECO's stricter view)
+     -
+     - 0.012
+     -
+     - 0
+     -
+     - ``top_route_eighteenth.rst``
+   * - both levels, eighteenth run: ``make signoff`` from an empty ``build/`` (``92d73df``)
+     - top
+     - sign-off, closed top and leakage-recovery ECO (SIGNOFF PASS at both)
+     - +0.002
+     - 0
+     - 0.012
+     - 0
+     - 0
+     - 2,135
+     - ``top_route_eighteenth.rst``
 
 Records that decided something without a layout: ``sizing.rst`` (cell
 counts and the register-file depth) and ``bench.rst`` (throughput window and
